@@ -1,0 +1,504 @@
+Interface of the latency equalizer
+==================================
+
+The latency equalizer (``leq``) gives every search key one result at a fixed,
+programmed latency, whatever the latency of the six memories that answer it.
+This document states what is seen at its ports and registers. It is written so
+that you can verify the block from it alone. Times are in core cycles of
+``core_clk`` (0.9375 ns) unless a unit is given. Cycle *t* is the cycle that
+begins at rising edge *t* of ``core_clk``.
+
+Ports
+-----
+
+Every port is a scalar or a packed vector. Inputs are sampled and outputs
+change on the rising edge of the clock in the last column.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Clock
+     - Function
+   * - ``core_clk``
+     - in
+     - 1
+     - 
+     - core clock, 937.5 ps
+   * - ``core_rst_n``
+     - in
+     - 1
+     - async
+     - core reset, active low
+   * - ``cfg_clk``
+     - in
+     - 1
+     - 
+     - register clock, ``core_clk`` / 2, rising edges aligned with ``core_clk``
+   * - ``cfg_rst_n``
+     - in
+     - 1
+     - async
+     - register and AXI4-Lite reset, active low
+   * - ``qdr_rclk0``, ``qdr_rclk1``, ``rld_rclk0``, ``rld_rclk1``
+     - in
+     - 1
+     - 
+     - lane clocks, 1.875 ns, asynchronous to every other clock
+   * - ``qdr_rst_n0``, ``qdr_rst_n1``, ``rld_rst_n0``, ``rld_rst_n1``
+     - in
+     - 1
+     - async
+     - lane resets, active low
+   * - ``req_valid``
+     - in
+     - 1
+     - ``core_clk``
+     - a key is offered
+   * - ``req_ready``
+     - out
+     - 1
+     - ``core_clk``
+     - the block takes the key offered in this cycle
+   * - ``req_key``
+     - in
+     - 24
+     - ``core_clk``
+     - key ID
+   * - ``req_mask``
+     - in
+     - 6
+     - ``core_clk``
+     - sources that will return a word for this key
+   * - ``res_valid``
+     - out
+     - 1
+     - ``core_clk``
+     - a result is on ``res_*``
+   * - ``res_key``
+     - out
+     - 24
+     - ``core_clk``
+     - key ID of the result
+   * - ``res_data``
+     - out
+     - 128
+     - ``core_clk``
+     - data of the lowest-numbered hitting source, zero when none hits
+   * - ``res_hit``, ``res_perr``, ``res_miss``
+     - out
+     - 6 each
+     - ``core_clk``
+     - per source: hit, parity error, missing return
+   * - ``qdr_rvalid0``, ``qdr_rvalid1``, ``rld_rvalid0``, ``rld_rvalid1``
+     - in
+     - 1
+     - own rclk
+     - a lane word is present
+   * - ``qdr_rdata0``, ``qdr_rdata1``, ``rld_rdata0``, ``rld_rdata1``
+     - in
+     - 144
+     - own rclk
+     - lane word
+   * - ``tbl_valid0``, ``tbl_valid1``
+     - in
+     - 1
+     - ``core_clk``
+     - a table word is present
+   * - ``tbl_data0``, ``tbl_data1``
+     - in
+     - 144
+     - ``core_clk``
+     - table word
+   * - ``axil_aw*``, ``axil_w*``, ``axil_b*``, ``axil_ar*``, ``axil_r*``
+     - 
+     - 
+     - ``cfg_clk``
+     - AXI4-Lite slave, 8-bit byte address, 32-bit data (see Registers)
+   * - ``scan_en``
+     - in
+     - 1
+     - test
+     - scan shift enable; also opens every clock gate
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 8 each
+     - test
+     - scan chains (see Scan)
+
+The AXI4-Lite ports are ``axil_awvalid``, ``axil_awready``,
+``axil_awaddr[7:0]``, ``axil_wvalid``, ``axil_wready``, ``axil_wdata[31:0]``,
+``axil_wstrb[3:0]``, ``axil_bvalid``, ``axil_bready``, ``axil_bresp[1:0]``,
+``axil_arvalid``, ``axil_arready``, ``axil_araddr[7:0]``, ``axil_rvalid``,
+``axil_rready``, ``axil_rdata[31:0]`` and ``axil_rresp[1:0]``. There is no
+``axil_awprot`` or ``axil_arprot``.
+
+Sources and words
+-----------------
+
+A source is named by its bit in ``req_mask`` and in ``res_hit``, ``res_perr``
+and ``res_miss``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bit
+     - Source
+     - Input ports
+   * - 0
+     - QDR-IV lane 0
+     - ``qdr_rclk0``, ``qdr_rvalid0``, ``qdr_rdata0``
+   * - 1
+     - QDR-IV lane 1
+     - ``qdr_rclk1``, ``qdr_rvalid1``, ``qdr_rdata1``
+   * - 2
+     - RLDRAM3 lane 0
+     - ``rld_rclk0``, ``rld_rvalid0``, ``rld_rdata0``
+   * - 3
+     - RLDRAM3 lane 1
+     - ``rld_rclk1``, ``rld_rvalid1``, ``rld_rdata1``
+   * - 4
+     - table port 0
+     - ``tbl_valid0``, ``tbl_data0``
+   * - 5
+     - table port 1
+     - ``tbl_valid1``, ``tbl_data1``
+
+A word has 144 bits. Bits 127:0 are data. Bit 128+i is the even parity of
+byte i (bits 8i+7:8i), so the nine bits together hold an even number of ones.
+A word is good when all 16 bytes pass.
+
+A lane delivers at most one word per rising edge of its rclk, when its
+``rvalid`` is high. A table port delivers at most one word per core cycle.
+
+Normal operation
+----------------
+
+Intake
+~~~~~~
+
+A key is accepted at the rising edge of ``core_clk`` where ``req_valid`` and
+``req_ready`` are both high. Call that edge *t*. ``req_ready`` comes straight
+from a flop, so it never depends on ``req_valid`` in the same cycle. The key
+takes the next of 128 slots in ring order. While the block runs normally
+``req_ready`` stays high, so one key per cycle is taken without a gap.
+
+The key's result is driven on ``res_*`` with ``res_valid`` high in cycle
+*t* + L, where L is the applied latency (16 to 120, 64 after reset). L is
+therefore the port-to-port latency: a receiver samples the result at edge
+*t* + L + 1. Every accepted key gets exactly one result, in the order of
+acceptance, unless ``core_rst_n`` is asserted in between. In every cycle
+without a result ``res_valid`` and every other ``res_*`` bit are 0.
+
+The slot's due cycle is *t* + L - 5. In that cycle the release decides, for
+each source, whether the slot has its return. The five cycles that follow read
+the banks, check parity and merge the result.
+
+Returns
+~~~~~~~
+
+Each source returns one word for every key that names it, in key order, and
+returns nothing for a key that does not name it. Returns carry no tag. The
+k-th return of a source therefore belongs to the k-th key that named it since
+the source last joined (see Drain points).
+
+A return must not reach the pins earlier than 2 core cycles after its key was
+accepted. It should reach them in time for the due cycle (see Deadlines). A
+return may arrive late, and it is then dropped and counted. For the rules at
+drain points and resets to hold, every return must reach the pins within
+RET_MAX = 240 core cycles of the acceptance of its key.
+
+Result
+~~~~~~
+
+For a key with mask M, in its result cycle:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Output
+     - Value
+   * - ``res_key``
+     - the key ID
+   * - ``res_hit[s]``
+     - M[s], and the return of s was written before the due cycle, and the word is good
+   * - ``res_perr[s]``
+     - M[s], and the return of s was written before the due cycle, and the word fails parity
+   * - ``res_miss[s]``
+     - M[s], and no return of s was written before the due cycle (late, missing, or the source is disabled or out)
+   * - ``res_data``
+     - bits 127:0 of the lowest-numbered source with ``res_hit`` set, zero when none is set
+
+For every source, exactly one of ``res_hit[s]``, ``res_perr[s]`` and
+``res_miss[s]`` is 1 when M[s] is 1, and all three are 0 when M[s] is 0. A key
+with a mask of zero is accepted and gets a result with all three vectors and
+``res_data`` at 0.
+
+There is no backpressure on the result.
+
+Deadlines
+~~~~~~~~~
+
+Table ports are synchronous to ``core_clk``, so their deadline is exact. A
+word sampled at edge *c* is written in time for a slot whose due cycle is at
+least *c* + 3. A word sampled at edge *c* for a slot whose due cycle is *c* + 2
+or earlier is late.
+
+Lane words cross from their rclk into ``core_clk``, so their deadline has a
+window. Let *T* be the time of the rclk edge that captures the word, and *D*
+the start of the due cycle of its slot.
+
+* If *T* is at most *D* - 9 core periods (8.4375 ns), the word is in time.
+* If *T* is later than *D* - 4 core periods (3.75 ns), the word is late.
+* Between these, either outcome is correct, and the counters agree with the
+  result.
+
+The 9-cycle bound is the worst case of the lane path: capture at the rclk
+edge, the Gray write pointer at the first synchronizer flop within 0.6 ns, one
+missed core edge, then one core cycle for each of the second synchronizer
+flop, the read into the core read flop, the transit register, the bank write
+register and the macro write. It comes to 8.8 core cycles, against the
+specification's limit of 10 cycles from lane pin to bank write.
+
+Late returns and the owed count
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each source keeps an owed count: the number of released slots that named the
+source and never got their return. When the release passes a slot that names
+the source and has no return, the count goes up by one. A return that arrives
+while the count is above zero belongs to a slot that has been released. It is
+dropped, counted in ``LATE[s]``, and the count goes down by one.
+
+A return that is to be written into a slot in the very cycle in which the
+release passes that slot is late too. It is dropped and counted in
+``LATE[s]``, and it cancels that release's increment, so the owed count stays
+as it was. The key reports ``res_miss[s]``.
+
+A return that arrives when the source has no slot waiting for it and its owed
+count is 0 is unexpected. It is dropped and counted in ``UNEXP[s]``.
+
+Worst arrival slack
+~~~~~~~~~~~~~~~~~~~
+
+When a slot is released, each source whose return was written in time gives an
+arrival slack: the due cycle minus the core cycle in which the return was
+written into the bank, modulo 256. ``SLACK[s]`` holds the least slack of source
+s since it was last read.
+
+Settings and drain points
+-------------------------
+
+``LATENCY`` and ``SRC_EN`` are written over AXI4-Lite. The core applies them
+only at a drain point, a cycle in which no slot is in use. A write to either
+register makes a change pending. While a change is pending ``req_ready`` is
+low, the keys in flight are released as usual, and the drain point follows
+the last of their results. A write of ``SRC_EN`` with its present value still
+forces a drain point.
+
+At a drain point:
+
+* The core applies ``LATENCY`` and ``SRC_EN``.
+* A source that stays enabled and running keeps its owed count, so a late
+  return still in flight for a key released before the drain point is dropped.
+* A source that joins, because it is newly enabled or rejoins after a lane
+  reset, starts with an owed count of 0. The core then keeps ``req_ready`` low
+  for JOIN_WAIT = 256 core cycles, and for a lane also until the lane's write
+  side reports, through a synchronizer, that its clock is running and its reset
+  has ended. Returns of the joining source in that time are dropped as
+  unexpected.
+* A disabled source has its input ignored and its lane clock gated. Its
+  returns are dropped and counted in ``UNEXP[s]``, and every key that names it
+  reports ``res_miss[s]``.
+
+JOIN_WAIT covers RET_MAX and the lane path, so no return of a key accepted
+before the join can be taken for a key accepted after it.
+
+Resets
+------
+
+Every reset pin is active low and asserted asynchronously. In its own domain,
+each passes through a reset synchronizer (asserted at once, released after two
+flops) and then through two plain flops, so that both edges reach the logic
+synchronously. The ready flop of a port is cleared by the first plain flop and
+the logic behind the port by the second, one cycle later. A transfer taken at
+the edge that still saw ready high is therefore handled by running logic, and
+no port accepts a transfer while the logic behind it is in reset.
+
+Minimum length
+~~~~~~~~~~~~~~
+
+Every reset pin must be held low for at least 20 core cycles (18.75 ns, which
+is 10 cycles of the 1.875 ns clocks), with every clock running. That covers the
+synchronizer and the two plain flops in the slowest domain, plus the lane's
+clock gate, which opens during a lane reset.
+
+Each reset alone
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Effect
+   * - ``core_rst_n``
+     - Frees every slot, clears the owed counts, the counters and the slack
+       minima, and flushes both sides of every lane buffer (the lane's write
+       side is reset by ``core_rst_n`` as well as its own reset). Keys accepted
+       before it get no result, and ``res_valid`` is 0 from the cycle after the
+       first plain flop asserts. After the release, ``req_ready`` stays low for
+       RESET_WAIT = 256 core cycles, so that every return still in flight
+       arrives and is dropped as unexpected. The core then applies ``LATENCY``
+       and ``SRC_EN`` as they stand.
+   * - ``cfg_rst_n``
+     - Returns ``LATENCY`` and ``SRC_EN`` to 64 and 0x3F. The AXI4-Lite ports
+       accept nothing during it, and the AXI master must be reset with it. The
+       core keeps the settings that it has applied. If the defaults differ from
+       them, a change becomes pending and is applied at the next drain point.
+       The counters and slack minima are not cleared.
+   * - a lane reset
+     - Flushes both sides of that lane's buffer and takes the source out: its
+       returns are dropped and counted in ``UNEXP[s]``, and keys that name it
+       report ``res_miss[s]``. Its owed count is cleared. After the reset ends
+       the source rejoins at the next drain point, which software forces by
+       writing ``SRC_EN``. ``STATUS`` shows the source as out until then.
+
+Resets together act as each alone. A lane reset that ends while
+``core_rst_n`` is still low leaves the source out until the first drain point,
+which is the end of RESET_WAIT.
+
+Registers
+---------
+
+Registers are 32 bits wide at word addresses. Bits not listed read as 0. A
+read or write of an address not listed, or with bits 1:0 not zero, gives
+SLVERR (2) and changes nothing. So does a write of ``LATENCY`` whose bits 6:0
+lie outside 16 to 120 (bits 31:7 are ignored). Every other access gives OKAY
+(0). ``LATENCY`` and ``SRC_EN`` take their fields from byte lane 0: with
+``axil_wstrb[0]`` at 0 the register keeps its value, but the write still
+forces a drain point. A write to a counter clears it whatever its data and
+strobes. Writes to ``STATUS`` and ``SLACK[s]`` give OKAY and change nothing.
+
+A read taken at ``cfg_clk`` edge *c* returns the register as it stood after
+edge *c* + 1, with ``axil_rvalid`` high from that edge. A write takes effect
+one ``cfg_clk`` cycle after both its address and data have been taken, and
+``axil_bvalid`` rises with it. Each ready stays low from its handshake until
+the response handshake completes.
+
+The slave has one read and one write outstanding at most. The address and data
+of a write may arrive in either order, and the write takes effect when both
+have been taken. Reads and writes are independent.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x00
+     - ``LATENCY``
+     - read-write
+     - 64
+     - [6:0] latency L in core cycles, 16 to 120; applied at the next drain point
+   * - 0x04
+     - ``SRC_EN``
+     - read-write
+     - 0x3F
+     - [5:0] source enables; every write forces a drain point
+   * - 0x08
+     - ``STATUS``
+     - read-only
+     - 
+     - [0] change pending, [1] ``req_ready``, [7:2] sources out, [13:8]
+       applied enables, [22:16] applied latency
+   * - 0x10 + 4s
+     - ``SLACK[s]``
+     - read, clears
+     - 0xFF
+     - [7:0] least arrival slack of source s since the last read; 0xFF when
+       there was none
+   * - 0x40 + 16s
+     - ``PERR[s]``
+     - read, write clears
+     - 0
+     - [15:0] returns of s with a parity error, saturating at 0xFFFF
+   * - 0x44 + 16s
+     - ``LATE[s]``
+     - read, write clears
+     - 0
+     - [15:0] late returns of s, dropped
+   * - 0x48 + 16s
+     - ``MISS[s]``
+     - read, write clears
+     - 0
+     - [15:0] keys released that named s without its return
+   * - 0x4C + 16s
+     - ``UNEXP[s]``
+     - read, write clears
+     - 0
+     - [15:0] returns of s dropped with no slot waiting
+   * - 0xA0 + 4n
+     - ``OVFL[n]``
+     - read, write clears
+     - 0
+     - [15:0] words of lane n dropped at a full buffer
+
+s is the source number (0 to 5) and n the lane number (0 to 3). The counters
+and slack minima belong to the core and are cleared by ``core_rst_n``, not by
+``cfg_rst_n``. A read of ``SLACK[s]`` clears the minimum at the core edge that
+loads the read data, and a slack formed in that cycle starts the new minimum.
+A counter write clears the counter one core edge after the write takes
+effect, and an event in that cycle is counted after the clear. A read and a
+write of the same counter in flight together have no defined order. A
+``SLACK[s]`` read that ``cfg_rst_n`` cuts off does not clear it.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - A return written into its slot in the slot's due cycle
+     - Late: dropped, ``LATE[s]`` + 1, ``res_miss[s]``, owed count unchanged
+   * - A return arriving while the owed count is above zero
+     - Late: dropped, ``LATE[s]`` + 1, owed count - 1
+   * - A return with no slot waiting and owed count 0
+     - Unexpected: dropped, ``UNEXP[s]`` + 1
+   * - Two sources returning for one slot in one cycle
+     - Both are written; the order is free, since each source has its own bank
+   * - A table port and a release in the same cycle on one slot
+     - As the first row
+   * - A ``LATENCY`` or ``SRC_EN`` write while keys are in flight
+     - ``req_ready`` goes low; the keys in flight get their results at the old
+       latency; the new settings apply at the drain point
+   * - Two writes before a drain point
+     - The values at the drain point are applied
+   * - A read of ``SLACK[s]`` in the cycle in which a slack is formed
+     - The new slack goes into the cleared minimum
+   * - ``core_rst_n`` with keys in flight
+     - Those keys get no result; returns for them are dropped as unexpected
+   * - A lane reset with keys in flight
+     - Those keys report ``res_miss`` for the lane; the lane's returns are
+       dropped as unexpected until it rejoins
+   * - The first key after a reset ends
+     - Accepted when ``req_ready`` is high, which is RESET_WAIT after
+       ``core_rst_n`` ends, and at once after a lane or ``cfg_rst_n`` reset
+   * - The first AXI transfer after ``cfg_rst_n`` ends
+     - Accepted in the first cycle in which its ready is high, two ``cfg_clk``
+       cycles after the synchronizer releases
+
+Scan
+----
+
+The block has eight scan chains. Each stays within one clock domain and none
+ends on a synchronizer's first stage. Chains 0 to 2 hold ``core_clk`` flops,
+chain 3 ``cfg_clk`` flops, and chains 4 to 7 the flops of ``qdr_rclk0``,
+``qdr_rclk1``, ``rld_rclk0`` and ``rld_rclk1``. The reset synchronizer flops
+are not scanned. In shift mode one test clock drives all six clock pins and
+``scan_en`` is high, which also opens every clock gate. The scan flops have an
+inverting output, so a chain may invert its data.
