@@ -1,0 +1,42 @@
+# Layout settings for the latency equalizer
+# Paths come from the top-level Makefile: LEQ_ROOT, LEQ_NETLIST and LEQ_PLAN.
+
+export DESIGN_NAME = leq
+export DESIGN_NICKNAME = leq
+export PLATFORM = asap7
+
+# Netlist and constraints
+export SYNTH_NETLIST_FILES = $(LEQ_NETLIST)
+export VERILOG_FILES = $(LEQ_NETLIST)
+export SDC_FILE = $(LEQ_SDC)
+
+# Libraries at both corners, macros in each
+export ASAP7_USE_VT = RVT LVT
+export CORNER = WC
+export LEQ_MACRO_LEF = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+export LEQ_MACRO_LIB = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+export ADDITIONAL_LEFS = $(LEQ_MACRO_LEF)
+export ADDITIONAL_LIBS = $(LEQ_MACRO_LIB)
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(LEQ_MACRO_LIB)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(LEQ_MACRO_LIB)
+export GDS_ALLOW_EMPTY = fakeregfile.*
+
+# Floorplan from flow/floorplan.py
+include $(LEQ_PLAN)/floorplan.mk
+export LEQ_FLOORPLAN = $(LEQ_PLAN)/floorplan.tcl
+export FOOTPRINT_TCL = $(LEQ_ROOT)/flow/pins.tcl
+export IO_PLACER_H = M4
+export IO_PLACER_V = M5
+export POST_FLOORPLAN_TCL = $(LEQ_ROOT)/flow/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(LEQ_ROOT)/flow/macros.tcl
+export PDN_TCL = $(LEQ_ROOT)/flow/pdn.tcl
+
+# Routing layers
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# Placement
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(LEQ_ROOT)/flow/scan_stitch.tcl
+export PLACE_DENSITY = 0.60
+export TNS_END_PERCENT = 100
