@@ -223,11 +223,11 @@ For a key with mask M, in its result cycle:
    * - ``res_key``
      - the key ID
    * - ``res_hit[s]``
-     - M[s], and the return of s was written before the due cycle, and the word is good
+     - M[s], and the return of s was in time, and the word is good
    * - ``res_perr[s]``
-     - M[s], and the return of s was written before the due cycle, and the word fails parity
+     - M[s], and the return of s was in time, and the word fails parity
    * - ``res_miss[s]``
-     - M[s], and no return of s was written before the due cycle (late, missing, or the source is disabled or out)
+     - M[s], and no return of s was in time (late, missing, or the source is disabled or out)
    * - ``res_data``
      - bits 127:0 of the lowest-numbered source with ``res_hit`` set, zero when none is set
 
@@ -241,26 +241,33 @@ There is no backpressure on the result.
 Deadlines
 ~~~~~~~~~
 
+A return takes its slot in the cycle after it has been registered inside the
+block, and the macro write follows two edges later. The release decides in
+the due cycle whether each slot has its returns, so a return is in time when
+it takes its slot in the due cycle - 1 or earlier.
+
 Table ports are synchronous to ``core_clk``, so their deadline is exact. A
-word sampled at edge *c* is written in time for a slot whose due cycle is at
-least *c* + 3. A word sampled at edge *c* for a slot whose due cycle is *c* + 2
-or earlier is late.
+word sampled at edge *c* takes its slot in cycle *c*. It is in time for a slot
+whose due cycle is *c* + 1 or later, and late for a slot whose due cycle is
+*c* or earlier.
 
 Lane words cross from their rclk into ``core_clk``, so their deadline has a
 window. Let *T* be the time of the rclk edge that captures the word, and *D*
 the start of the due cycle of its slot.
 
-* If *T* is at most *D* - 9 core periods (8.4375 ns), the word is in time.
-* If *T* is later than *D* - 4 core periods (3.75 ns), the word is late.
+* If *T* is at most *D* - 8 core periods (7.5 ns), the word is in time.
+* If *T* is at or after *D* - 2 core periods (1.875 ns), the word is late.
 * Between these, either outcome is correct, and the counters agree with the
   result.
 
-The 9-cycle bound is the worst case of the lane path: capture at the rclk
-edge, the Gray write pointer at the first synchronizer flop within 0.6 ns, one
-missed core edge, then one core cycle for each of the second synchronizer
-flop, the read into the core read flop, the transit register, the bank write
-register and the macro write. It comes to 8.8 core cycles, against the
-specification's limit of 10 cycles from lane pin to bank write.
+The first bound follows from the specification's figure of 9 core cycles from
+lane pin to bank write, of which the last two are the write register and the
+macro write. The worst case of the lane path is 7.9 cycles: the lane tree,
+the Gray write pointer at the first synchronizer flop within 0.6 ns, one
+missed core edge, the second synchronizer flop, the read into the core read
+flop (where the word takes its slot), the bank write register and the macro
+write. The second bound is the shortest path: the pointer cannot reach the
+second synchronizer flop before the second core edge after *T*.
 
 Late returns and the owed count
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -282,9 +289,10 @@ count is 0 is unexpected. It is dropped and counted in ``UNEXP[s]``.
 Worst arrival slack
 ~~~~~~~~~~~~~~~~~~~
 
-When a slot is released, each source whose return was written in time gives an
-arrival slack: the due cycle minus the core cycle in which the return was
-written into the bank, modulo 256. ``SLACK[s]`` holds the least slack of source
+When a slot is released, each source whose return was in time gives an
+arrival slack: the due cycle minus the core cycle in which the return took its
+slot, modulo 256. The smallest slack of an in-time return is therefore 1. A
+return with a parity error gives a slack too. ``SLACK[s]`` holds the least slack of source
 s since it was last read.
 
 Settings and drain points
@@ -308,9 +316,10 @@ At a drain point:
   side reports, through a synchronizer, that its clock is running and its reset
   has ended. Returns of the joining source in that time are dropped as
   unexpected.
-* A disabled source has its input ignored and its lane clock gated. Its
-  returns are dropped and counted in ``UNEXP[s]``, and every key that names it
-  reports ``res_miss[s]``.
+* A disabled source has its input ignored, and every key that names it
+  reports ``res_miss[s]``. A disabled table port's words are dropped and
+  counted in ``UNEXP[s]``. A disabled lane has its clock gated, so its words
+  are not captured and not counted.
 
 JOIN_WAIT covers RET_MAX and the lane path, so no return of a key accepted
 before the join can be taken for a key accepted after it.
@@ -359,8 +368,10 @@ Each reset alone
        The counters and slack minima are not cleared.
    * - a lane reset
      - Flushes both sides of that lane's buffer and takes the source out: its
-       returns are dropped and counted in ``UNEXP[s]``, and keys that name it
-       report ``res_miss[s]``. Its owed count is cleared. After the reset ends
+       returns are dropped, and keys that name it report ``res_miss[s]``.
+       Words that reach the pins while the reset is asserted are not captured;
+       those that arrive after it ends, before the source rejoins, are counted
+       in ``UNEXP[s]``. Its owed count is cleared. After the reset ends
        the source rejoins at the next drain point, which software forces by
        writing ``SRC_EN``. ``STATUS`` shows the source as out until then.
 
