@@ -322,7 +322,9 @@ At a drain point:
   are not captured and not counted.
 
 JOIN_WAIT covers RET_MAX and the lane path, so no return of a key accepted
-before the join can be taken for a key accepted after it.
+before the join can be taken for a key accepted after it. No drain point is
+taken while JOIN_WAIT or RESET_WAIT runs, so a wait is never cut short, and a
+change written during a wait is applied at the first drain point after it.
 
 Resets
 ------

@@ -1,0 +1,5 @@
+# Slot protocol model checks
+
+.PHONY: model
+model:
+	bash murphi/run.sh
