@@ -254,7 +254,13 @@ module leq_csr (
     if (ar_fire) begin
       read_address <= axil_araddr;
     end
-    if (read_wait) begin
+  end
+
+  // Clear the read data with the port, so that it is never unknown after reset
+  always_ff @(posedge cfg_clk) begin
+    if (cfg_rst) begin
+      axil_rdata <= '0;
+    end else if (read_wait) begin
       axil_rdata <= read_value;
     end
   end
