@@ -819,7 +819,10 @@ module leq_tb;
       pending_clear(s);
       owed[s] = 0;
     end
-    for (int n = 0; n < LANES; n++) lane_size[n] = 0;
+    for (int n = 0; n < LANES; n++) begin
+      lane_size[n] = 0;
+      lane_drops[n] = 0;
+    end
     clear_counters();
     change_pending = 0;
 
@@ -887,6 +890,7 @@ module leq_tb;
     count_forget(lane);
     overflow_high[lane] = COUNTER_MAX;
     overflow_low[lane] = 0;
+    lane_drops[lane] = 0;
   endfunction
 
   function automatic void note_lane_rise(int lane, longint time_ps);
@@ -1170,6 +1174,8 @@ module leq_tb;
   // buffer. Its words are unexpected, and each is either counted in UNEXP or dropped into OVFL.
   int burst_edges [LANES];
   int burst_words [LANES];
+  // words dropped at a full buffer since the lane's last reset, whose parity the overflow crossing holds
+  int lane_drops [LANES];
   localparam int BURST_PERIOD_PS = 500;
 
   task automatic lane_process(int lane);
@@ -2557,6 +2563,38 @@ module leq_tb;
       check_registers();
     endtask
 
+    // Run a burst on one lane and check that every word went to UNEXP or OVFL
+    task lane_burst(int n, int edges);
+      logic [31:0] unexpected;
+      logic [31:0] dropped;
+      burst_words[n] = 0;
+      burst_edges[n] = edges;
+      while (burst_edges[n] != 0) cycles(1);
+      cycles(40);
+      axi_wait(axi_start(0, 8'(8'h4C + 16 * n), '0, '0, 0, 0, 0));
+      unexpected = axi_data;
+      axi_wait(axi_start(0, 8'(8'hA0 + 4 * n), '0, '0, 0, 0, 0));
+      dropped = axi_data;
+      if (int'(unexpected) - count_low[UNEXP][n] + int'(dropped) - overflow_low[n] != burst_words[n] ||
+          int'(dropped) <= overflow_low[n])
+        mismatch($sformatf("lane %0d burst of %0d words: UNEXP %0d to %0d, OVFL %0d to %0d", n, burst_words[n],
+                           count_low[UNEXP][n], unexpected, overflow_low[n], dropped));
+      progress($sformatf("lane %0d: %0d words, %0d counted unexpected, %0d dropped at a full buffer", n,
+                         burst_words[n], int'(unexpected) - count_low[UNEXP][n], int'(dropped) - overflow_low[n]));
+      lane_drops[n] += int'(dropped) - overflow_low[n];
+      count_low[UNEXP][n] = int'(unexpected);
+      count_high[UNEXP][n] = int'(unexpected);
+      overflow_low[n] = int'(dropped);
+      overflow_high[n] = int'(dropped);
+    endtask
+
+    // Bring a lane's drops since its last reset to an odd number, so that its overflow
+    // crossing is left high when the next reset comes
+    task lane_drops_odd(int n);
+      for (int i = 0; i < 8 && lane_drops[n] % 2 == 0; i++) lane_burst(n, 40 + i);
+      if (lane_drops[n] % 2 == 0) mismatch($sformatf("testbench: no odd drop count on lane %0d", n));
+    endtask
+
     // Register map, responses, strobes, clears and disabled sources
     task test_registers();
       logic [7:0] unmapped [10] = '{8'h0C, 8'h28, 8'h3C, 8'hB0, 8'hFC, 8'hF0, 8'h01, 8'h06, 8'h4A, 8'hA3};
@@ -2622,29 +2660,26 @@ module leq_tb;
       progress("lane buffers overflow under a lane clock faster than the specification's");
       apply_settings(64, 6'h3F);
       check_registers();
-      for (int n = 0; n < LANES; n++) begin
-        logic [31:0] unexpected;
-        logic [31:0] dropped;
-        burst_words[n] = 0;
-        burst_edges[n] = 64;
-        while (burst_edges[n] != 0) cycles(1);
-        cycles(40);
-        axi_wait(axi_start(0, 8'(8'h4C + 16 * n), '0, '0, 0, 0, 0));
-        unexpected = axi_data;
-        axi_wait(axi_start(0, 8'(8'hA0 + 4 * n), '0, '0, 0, 0, 0));
-        dropped = axi_data;
-        if (int'(unexpected) - count_low[UNEXP][n] + int'(dropped) - overflow_low[n] != burst_words[n] ||
-            int'(dropped) <= overflow_low[n])
-          mismatch($sformatf("lane %0d burst of %0d words: UNEXP %0d to %0d, OVFL %0d to %0d", n, burst_words[n],
-                             count_low[UNEXP][n], unexpected, overflow_low[n], dropped));
-        progress($sformatf("lane %0d: %0d words, %0d counted unexpected, %0d dropped at a full buffer", n,
-                           burst_words[n], int'(unexpected) - count_low[UNEXP][n], int'(dropped) - overflow_low[n]));
-        count_low[UNEXP][n] = int'(unexpected);
-        count_high[UNEXP][n] = int'(unexpected);
-        overflow_low[n] = int'(dropped);
-        overflow_high[n] = int'(dropped);
-      end
+      for (int n = 0; n < LANES; n++) lane_burst(n, 64);
       for (int n = 0; n < LANES; n++) if (n % 2 == 0) write_register(8'(8'hA0 + 4 * n), random32());
+      check_registers();
+
+      progress("overflow counts across lane and core resets, each after an odd number of drops");
+      for (int i = 0; i < 3; i++) begin
+        logic [31:0] counted;
+        lane_drops_odd(0);
+        read_register(8'hA0, counted);
+        lane_reset(0, RESET_MIN, random_phase());
+        rejoin();
+        expect_register(8'hA0, int'(counted), "OVFL[0] after a lane reset");
+        check_registers();
+      end
+      lane_drops_odd(0);
+      core_reset(RESET_MIN, random_phase());
+      settle();
+      expect_register(8'hA0, 0, "OVFL[0] after a core reset");
+      check_registers();
+      lane_burst(0, 64);
       check_registers();
 
       progress("slack reads clear, writes do not");
