@@ -147,7 +147,7 @@ Results
 
 The figures below come from this command, run on 2026-12-25::
 
-    signoff run signoff/leq.toml --only lock,design,bench,coverage,mutants --out build/signoff/bench (a working folder)
+    signoff run signoff/leq.toml --only lock,design,bench,coverage,mutants --out build/signoff/bench
 
 .. list-table::
    :header-rows: 1
@@ -175,7 +175,7 @@ The figures below come from this command, run on 2026-12-25::
      - one key per cycle
 
 The run before the OVFL check of the ``registers`` run was added, with its
-output in ``build/signoff/func1 (a working folder)``, gave the same figures and the same three
+output in a working folder, gave the same figures and the same three
 survivors. The check does not change them, for the reason given below.
 
 Surviving mutants
