@@ -18,8 +18,11 @@ PLACED_DEF := $(FLOW_DIR)/$(TOP)_placed.def
 PLACED_NETLIST := $(FLOW_DIR)/$(TOP)_placed.v
 
 include tools/tools.mk
+include murphi/murphi.mk
+include scripts/own.mk
 
-.PHONY: all synth plan floorplan place check-place check-floorplan equiv early ci clean
+.PHONY: all synth plan floorplan place check-place check-floorplan equiv early function model-test ci clean \
+	cts route final gds eco views picture signoff
 
 all: place
 
@@ -79,8 +82,117 @@ early:
 	signoff run signoff/$(TOP).toml --early $(PLACED_DEF)
 
 # What CI runs on every landing
-ci: place check-floorplan equiv early
+# Design, testbench, coverage and mutants by the sign-off command
+function:
+	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function
+
+# Reference model cases
+model-test:
+	python3 tests/test_model.py
+
+ci: function model-test place check-floorplan equiv early
+
+# Stage inputs by content
+# Each stage lists its inputs' checksums in a file that is rewritten only when one of them
+# changes, so that a stage is redone when an input's content changes, not its date.
+STAMPS := $(FLOW_DIR)/stamps
+FORCE:
+$(STAMPS)/%.sha: FORCE
+	@mkdir -p $(STAMPS)
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+PLACE_INPUTS := $(NETLIST) $(SDC_FUNC) flow/config.mk flow/floorplan.py flow/pins.tcl flow/macros.tcl \
+	flow/pdn.tcl flow/scan_swap.tcl flow/scan_stitch.tcl
+CTS_INPUTS := flow/cts_prepare.tcl flow/cts_finish.tcl constraints/layout.sdc
+FINAL_INPUTS := flow/final.tcl
+ECO_INPUTS := flow/eco.tcl
+$(STAMPS)/place.sha: $(PLACE_INPUTS)
+$(STAMPS)/cts.sha: $(CTS_INPUTS)
+$(STAMPS)/final.sha: $(FINAL_INPUTS)
+$(STAMPS)/eco.sha: $(ECO_INPUTS)
+
+# Placement, as the place target builds it
+$(RESULTS)/3_place.odb: $(STAMPS)/place.sha
+	$(MAKE) place
+
+# Clock trees, with the bank gates hung on the register tree and timing repaired
+cts: $(RESULTS)/4_cts.odb
+
+$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(STAMPS)/cts.sha
+	$(FLOW) clean_cts
+	$(FLOW) cts
+
+# Global and detailed routing
+route: $(RESULTS)/5_route.odb
+
+$(RESULTS)/5_route.odb: $(RESULTS)/4_cts.odb
+	$(FLOW) clean_route
+	$(FLOW) route
+
+# Final report, DEF, netlist and merged GDS of the routed design
+final: $(RESULTS)/6_final.gds
+
+$(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb $(STAMPS)/final.sha
+	rm -f $(RESULTS)/6_*
+	$(FLOW) finish
+
+# ECO on the routed database, saved as a flow variant of its own
+# Its database takes the place of the fill step's, and the flow's final steps then run on it.
+ECO_RESULTS := $(FLOW_DIR)/results/asap7/$(TOP)/eco
+ECO_FLOW = $(FLOW) FLOW_VARIANT=eco
+
+eco: $(ECO_RESULTS)/6_final.gds
+
+$(ECO_RESULTS)/6_1_fill.odb: $(RESULTS)/6_final.gds $(STAMPS)/eco.sha
+	rm -rf $(ECO_RESULTS) && mkdir -p $(ECO_RESULTS) $(FLOW_DIR)/logs/asap7/$(TOP)/eco
+	LEQ_BASE=$(RESULTS) LEQ_ECO=$(ECO_RESULTS) LEQ_VARS=$(FLOW_VARS) \
+	$(PNR) flow/eco.tcl 2>&1 | tee $(FLOW_DIR)/logs/asap7/$(TOP)/eco/6_0_eco.log; test $${PIPESTATUS[0]} -eq 0
+
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
+	$(ECO_FLOW) do-6_report do-gds
+
+# The hand-off GDS is the ECO's
+gds: eco
+
+# Hand-off views: GDS, LEF, Liberty at each corner, netlist, SPEF and both modes' constraints
+# Each view is written in a session of its own, with one corner's Liberty loaded.
+VIEWS := $(FLOW_DIR)/views
+VIEW_RUNS := constraints:slow:func constraints:slow:shift model:slow:func model:typical:func model:fast:func
+
+views: $(VIEWS)/$(TOP).gds
+
+$(VIEWS)/$(TOP).gds: $(ECO_RESULTS)/6_final.gds flow/views.tcl $(SDC_FUNC) constraints/shift.sdc
+	rm -rf $(VIEWS) && mkdir -p $(VIEWS)
+	for run in $(VIEW_RUNS); do \
+		set -- $$(echo $$run | tr : ' '); \
+		LEQ_DESIGN=$(ECO_RESULTS) LEQ_VARS=$(FLOW_VARS) LEQ_VIEWS=$(VIEWS) LEQ_VIEW=$$1 LEQ_CORNER=$$2 \
+		LEQ_MODE=$$3 LEQ_VIEW_SDC=$(CURDIR)/constraints/$$3.sdc \
+		$(PNR) flow/views.tcl > $(VIEWS)/$$1_$$2_$$3.log 2>&1 || { tail -20 $(VIEWS)/$$1_$$2_$$3.log; exit 1; }; \
+	done
+	cp $(ECO_RESULTS)/6_final.gds $@
+
+# Picture of the final layout
+picture: $(FLOW_DIR)/final.png
+
+$(FLOW_DIR)/final.png: $(ECO_RESULTS)/6_final.gds flow/picture.tcl
+	LEQ_VARS=$(FLOW_VARS) LEQ_DEF=$(ECO_RESULTS)/6_final.def LEQ_PICTURE=$(shell readlink -f $(FLOW_DIR))/final.png \
+	QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl > $(FLOW_DIR)/picture.log 2>&1
+
+# Sign-off from a clean build: every stage to GDS, the sign-off command, then the project's own checks
+SIGNOFF_OUT := build/signoff/$(TOP)
+
+signoff:
+	$(MAKE) clean
+	$(MAKE) views picture
+	status=0; \
+	signoff run signoff/$(TOP).toml || status=1; \
+	$(MAKE) -q own-checks > /dev/null 2>&1; \
+	if [ $$? -ne 2 ]; then $(MAKE) -k own-checks || status=1; \
+	else echo "signoff: no own-checks target"; status=1; fi; \
+	exit $$status
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR)/results $(FLOW_DIR)/logs $(FLOW_DIR)/reports $(FLOW_DIR)/objects \
-		$(PLAN_DIR) $(PLACED_DEF) $(PLACED_NETLIST) $(EQUIV_DIR)
+		$(PLAN_DIR) $(PLACED_DEF) $(PLACED_NETLIST) $(EQUIV_DIR) $(STAMPS) $(VIEWS)

@@ -40,3 +40,21 @@ export MAX_ROUTING_LAYER = M7
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(LEQ_ROOT)/flow/scan_stitch.tcl
 export PLACE_DENSITY = 0.60
 export TNS_END_PERCENT = 100
+
+# Clock tree
+# The tree builder spends skew on timing unless -max_skew bounds it. LVT buffers keep
+# insertion low, and clock wires go on M4 and above, as the tree's wire estimate assumes.
+export PRE_CTS_TCL = $(LEQ_ROOT)/flow/cts_prepare.tcl
+export CTS_ARGS = -max_skew 40 -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} -root_buf BUFx12f_ASAP7_75t_L
+export MIN_CLK_ROUTING_LAYER = M4
+
+# Timing repair after the tree
+# Port budgets follow the finished tree, so the stock repair is skipped and the hook reads the
+# constraints again before it repairs.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(LEQ_ROOT)/flow/cts_finish.tcl
+export LEQ_LAYOUT_SDC = $(LEQ_ROOT)/constraints/layout.sdc
+export HOLD_SLACK_MARGIN = 10
+
+# Final report
+export PRE_FINAL_REPORT_TCL = $(LEQ_ROOT)/flow/final.tcl

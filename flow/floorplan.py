@@ -31,6 +31,18 @@ PLACE_GROWTH = 0.15
 TAP_PITCH = 25.0
 TAP_AREA = 0.108 * ROW_H
 
+# Macro rows start on a multiple of both the row height and the M4 track pitch (0.048 um)
+# The macro pins are on M4, and the router reaches them only on a track.
+MACRO_Y_STEP = 2.16
+
+# Macro pin edges clear of the M5 tracks
+# The pins are short M4 stubs at the macro edge. Where an M5 track crosses a stub near the
+# edge, the router drops a via there whose metal patch reaches the macro's own M4 supply
+# pins, so each macro is moved by whole sites until no track crosses its stubs.
+M5_OFFSET = 0.012
+M5_PITCH = 0.048
+PIN_LENGTH = 0.024
+
 # Keep-outs around macros
 HALO_X = 1.08
 HALO_Y = 1.08
@@ -76,6 +88,25 @@ def snap(value, step):
 
 def snap_up(value, step):
     return round(math.ceil(value / step - 1e-6) * step, 3)
+
+
+def clear_of_tracks(x, orient):
+    """Whether no M5 track crosses the pin stubs of a macro at x."""
+    if orient == "MY":
+        edge = x + MACRO_W
+        past = (edge - M5_OFFSET) % M5_PITCH
+        return PIN_LENGTH + 0.002 < past < M5_PITCH - 0.002
+    past = (x - M5_OFFSET) % M5_PITCH
+    return 0.002 < past < M5_PITCH - PIN_LENGTH - 0.002
+
+
+def nudge(x, orient, step):
+    """The nearest place, in whole sites in the given direction, where the pins are clear."""
+    for sites in range(0, 9):
+        moved = round(x + step * sites * SITE_W, 3)
+        if clear_of_tracks(moved, orient):
+            return moved
+    sys.exit(f"floorplan: no place near x {x} keeps the {orient} macro's pins clear of M5 tracks")
 
 
 def read_lef_sizes(paths):
@@ -205,8 +236,8 @@ def main():
         lane_band *= scale
         north_band *= scale
         middle_band = MIN_MIDDLE_BAND
-    lane_row_y = snap(y0 + lane_band, 2 * ROW_H)
-    table_row_y = snap(lane_row_y + MACRO_H + middle_band, 2 * ROW_H)
+    lane_row_y = snap(y0 + lane_band, MACRO_Y_STEP)
+    table_row_y = snap(lane_row_y + MACRO_H + middle_band, MACRO_Y_STEP)
     print(f"floorplan: bands south to north: lanes {lane_row_y - y0:.2f}, lane macros {MACRO_H}, "
           f"middle {table_row_y - lane_row_y - MACRO_H:.2f}, table macros {MACRO_H}, "
           f"north {y0 + core_h - table_row_y - MACRO_H:.2f} um")
@@ -222,7 +253,8 @@ def main():
     lane_macros = [(source, slice_) for source in SOURCES[:4] for slice_ in range(3)]
     for pair in range(6):
         left_x = bounds[pair]
-        right_x = round(bounds[pair + 1] - MACRO_W, 3)
+        right_x = nudge(round(bounds[pair + 1] - MACRO_W, 3), "R0", -1)
+        left_x = nudge(left_x, "MY", 1)
         for (source, slice_), x, orient in zip(lane_macros[2 * pair:2 * pair + 2], (left_x, right_x), ("MY", "R0")):
             slots.append({"source": source, "slice": slice_, "x": x, "y": lane_row_y, "orient": orient})
 
@@ -230,10 +262,11 @@ def main():
     table_macros = [(source, slice_) for source in SOURCES[4:] for slice_ in range(3)]
     for pair in range(3):
         left_x = bounds[pair + 3]
-        right_x = round(bounds[pair + 4] - MACRO_W, 3)
+        right_x = nudge(round(bounds[pair + 4] - MACRO_W, 3), "R0", -1)
+        left_x = nudge(left_x, "MY", 1)
         for (source, slice_), x, orient in zip(table_macros[2 * pair:2 * pair + 2], (left_x, right_x), ("MY", "R0")):
             slots.append({"source": source, "slice": slice_, "x": x, "y": table_row_y, "orient": orient})
-    slots.append({"source": "meta", "slice": 0, "x": round(bounds[3] - MACRO_W, 3),
+    slots.append({"source": "meta", "slice": 0, "x": nudge(round(bounds[3] - MACRO_W, 3), "R0", -1),
                   "y": table_row_y, "orient": "R0"})
 
     # Pins by side, in order west to east and south to north

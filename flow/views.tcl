@@ -1,0 +1,56 @@
+# Hand-off views
+
+# Load the final design with one corner's Liberty alone
+# With several corners loaded, a model takes the slow clock-to-output at the fast corner too.
+source $::env(LEQ_VARS)
+read_db $::env(LEQ_DESIGN)/6_final.odb
+set libraries [dict get {
+    slow WC_NLDM_LIB_FILES
+    typical TC_NLDM_LIB_FILES
+    fast BC_NLDM_LIB_FILES
+} $::env(LEQ_CORNER)]
+foreach library [concat $::env($libraries) $::env(LEQ_MACRO_LIB)] {
+    read_liberty $library
+}
+source $::env(PLATFORM_DIR)/setRC.tcl
+set name $::env(DESIGN_NAME)
+set spef $::env(LEQ_VIEWS)/$name.spef
+if {![file exists $spef]} {
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $spef
+}
+read_spef $spef
+set ::clock_tree_built 1
+
+# Write the timing model from the constraints without their port drivers
+# A driving cell on the clock port would be counted into every arc of the model.
+if {$::env(LEQ_VIEW) eq "model"} {
+    proc set_driving_cell {args} {}
+    read_sdc $::env(LEQ_VIEW_SDC)
+    set_propagated_clock [all_clocks]
+    write_timing_model -library_name ${name}_$::env(LEQ_CORNER) -cell_name $name \
+        $::env(LEQ_VIEWS)/${name}_$::env(LEQ_CORNER).lib
+    puts "views: wrote the $::env(LEQ_CORNER) timing model"
+    exit
+}
+
+# Write the mode's constraints as the finished tree gives them
+read_sdc $::env(LEQ_VIEW_SDC)
+set_propagated_clock [all_clocks]
+write_sdc -no_timestamp $::env(LEQ_VIEWS)/${name}_$::env(LEQ_MODE).sdc
+puts "views: wrote the $::env(LEQ_MODE) constraints"
+
+# Write the abstract and the netlist once
+if {$::env(LEQ_MODE) eq "func"} {
+    write_abstract_lef $::env(LEQ_VIEWS)/$name.lef
+    set physical {}
+    foreach library [[ord::get_db] getLibs] {
+        foreach master [$library getMasters] {
+            if {[regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
+                lappend physical [$master getName]
+            }
+        }
+    }
+    write_verilog -remove_cells $physical $::env(LEQ_VIEWS)/$name.v
+    puts "views: wrote the abstract and the netlist"
+}
