@@ -513,5 +513,6 @@ ends on a synchronizer's first stage. Chains 0 to 2 hold ``core_clk`` flops,
 chain 3 ``cfg_clk`` flops, and chains 4 to 7 the flops of ``qdr_rclk0``,
 ``qdr_rclk1``, ``rld_rclk0`` and ``rld_rclk1``. The reset synchronizer flops
 are not scanned. In shift mode one test clock drives all six clock pins and
-``scan_en`` is high, which also opens every clock gate. The scan flops have an
+``scan_en`` is high, which also opens every clock gate. Every reset pin must
+be held high (inactive) throughout the shift. The scan flops have an
 inverting output, so a chain may invert its data.
