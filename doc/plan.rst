@@ -103,17 +103,20 @@ Lane write path
 ~~~~~~~~~~~~~~~
 
 From the rclk edge that captures a word to the macro write, the worst case is
-8.25 ns, or 8.8 core cycles: 1.875 ns of the lane's half rate plus its tree,
-the pointer at the first synchronizer by 0.6 ns later, one missed core edge,
-and then one core cycle each for the second synchronizer, the read into the
-core read flop, the transit register, the bank write register and the write.
-The specification states 9 cycles against its limit of 10. The shortest path
-is 4 core cycles, and the interface document's deadline window comes from the
-two.
+7.4 ns, or 7.9 core cycles: about 0.23 ns of lane tree, the Gray write pointer
+at the first synchronizer flop within 0.6 ns of the pointer flop's clock, one
+missed core edge, the second synchronizer flop, the read into the core read
+flop (where the word takes its slot), the bank write register and the macro
+write. The specification states 9 cycles against its limit of 10, and the
+interface document's deadlines are drawn from that figure. The shortest path
+from capture to taking a slot is 2 core cycles.
 
-The worst return on a lane that is named by every second key, at L = 16, must
-be captured 9 cycles before the due cycle, so 2 cycles after acceptance is the
-earliest and L - 14 the latest capture for a hit.
+At L = 16 a key is due 11 cycles after it is accepted. A lane word taken
+2 cycles after acceptance, the earliest that a memory may return, is then
+guaranteed in time only when it is captured within 3 core periods of
+acceptance, so lanes at the smallest latencies hit only with fast memories.
+Table words, which are synchronous, are in time up to 10 cycles after
+acceptance at L = 16.
 
 Clocks
 ------
@@ -173,3 +176,117 @@ The waits after ``core_rst_n`` and after a source joins are 256 core cycles.
 They cover RET_MAX (240 cycles from acceptance to the pin) plus the 9-cycle
 lane path, rounded up to a power of two so that the counter is a plain 8-bit
 count.
+
+Floorplan
+---------
+
+The floorplan is computed by ``flow/floorplan.py`` from the synthesized
+netlist, so it follows the logic as it grows.
+
+Size
+~~~~
+
+The core is sized so that the placed cell area, scan flops included, plus the
+5,337 um2 of the 19 macros fills 54% of it. The first synthesis of the whole
+design gave 4,555 um2 of logic and 10,136 flops. Swapping every flop for its
+scan twin adds 739 um2, and placement, the trees and repair add about 15%,
+so the placed estimate is 6,088 um2. The core is then (6,088 + 5,337) / 0.54 =
+21,157 um2, at 1.6:1 about 184.9 x 115.6 um once its edges are snapped to the
+row and track grids. A margin of 2.16 um on every side gives a die of 189.2 x
+119.9 um (22,683 um2). After the layout the cells, taps and macros fill 53.7%
+of the core.
+
+Bands
+~~~~~
+
+From south to north the core holds four bands:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Band
+     - y (um)
+     - Contents
+   * - lanes
+     - 2.2 to 17.3
+     - each lane's buffer, synchronizers and core read flop above its quarter
+       of the south edge
+   * - lane banks
+     - 17.3 to 50.9
+     - the twelve lane macros in one row, each source's three above its own
+       lane, in mirrored pairs (pin edges facing one 14 um channel that holds
+       the write registers, read capture flops and parity trees)
+   * - table and meta
+     - 71.3 to 104.9
+     - the six table macros at the east end near the table pins, the meta
+       macro at the middle, and the slot state and registers at the west end
+       near the AXI4-Lite pins
+   * - north
+     - 104.9 to 117.7
+     - the intake flops, the final merge and the result registers under their
+       pins, with ``core_clk`` entering at the middle of the north edge
+
+Each macro row starts on a multiple of 2.16 um, the least common multiple of
+the row height and the M4 track pitch, so the macros' M4 pins lie on tracks.
+Each macro is moved by whole sites until no M5 track crosses its pin stubs,
+since the router otherwise drops a via onto them beside the macro's M4
+supply pins. Macros keep a halo of 1.08 um.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Count
+     - Mean pitch
+   * - south
+     - the four lanes, each with its clock in the middle of its data pins
+     - 588
+     - 0.30 um
+   * - north
+     - intake and result, with ``core_clk`` and ``core_rst_n`` in the middle
+     - 205
+     - 0.90 um
+   * - east
+     - table ports
+     - 290
+     - 0.40 um
+   * - west
+     - AXI4-Lite, ``cfg_clk``, ``cfg_rst_n``, scan
+     - 117
+     - 0.98 um
+
+North and south pins are on M5 (0.048 um tracks) and east and west pins on M4,
+so even the south edge leaves about five free tracks between pins.
+
+Power grid
+~~~~~~~~~~
+
+The grid has M1 and M2 rails, M5 and M6 straps that also cross every macro's
+M4 supply pins, and an M7, M8 and M9 mesh at a 10.8 um pitch whose M9 straps
+are the block's supply pins. At a 21.6 um mesh the drop was 5%, at 10.8 um it
+is 2.3% with the bump array that the sign-off configuration lists (16 um pads
+in five columns and four rows). The drop analysis takes each SRAM at its
+workload power plus 0.5 mW, so that every SRAM is counted at 4 mW or more.
+
+Clock trees
+~~~~~~~~~~~
+
+Every clock gate of the RTL is sized up before the tree is built, so that it
+drives its own first level. The bank gates are taken off ``core_clk`` before
+the tree and hung on its root afterwards, each through a buffer of its own,
+so that the macros are clocked 48 to 66 ps ahead of their write registers,
+which covers their 50 ps hold. A trunk buffer behind the root carries the
+registers. ``cfg_clk`` is balanced to ``core_clk`` within 3 ps. The lane
+trees come to 188 to 224 ps at SS, within the 230 ps budget, and each lane
+data input gets a hold chain ahead of its fanout to the eight entries.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 98ce26e. A later change to the RTL needs a
+reason from a report, a review or a failing test, given in its commit
+message.

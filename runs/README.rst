@@ -1,0 +1,167 @@
+Runs
+====
+
+Every run below was made on 2026-12-25 at the full size (EB_DEPTH = 8, 19
+macros, 937.5 ps). Figures are the flow's own after extraction unless they are
+marked as sign-off's. Setup is at SS and hold at FF, with 5% OCV and the
+specification's uncertainties. Overflow is the count of global-route edges
+over their adjusted capacity (all of them had free tracks). DRC is the
+router's count. Area is the flow's design area with the macros, or the
+sign-off's cell area without them where it is marked. The records of the runs that decided something are beside
+this file, and ``signoff.csv`` holds the figures that sign-off compares later
+runs with.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Stage reached
+     - WNS (ps)
+     - TNS
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Cells
+   * - P1
+     - first synthesis and placement of the full RTL
+     - placement
+     - +63.7 (ideal clocks)
+     - 0
+     - 
+     - 
+     - 
+     - 4,757 logic
+     - 29,236 synthesis, 33,420 placed
+   * - P2
+     - core RTL complete, scan stitched by location
+     - placement
+     - +87.5 (ideal clocks)
+     - 0
+     - -7 (before the tree)
+     - 0
+     - 
+     - 4,565 logic
+     - 26,860 synthesis, 30,934 placed
+   * - L1
+     - bank clock gates hung straight on the tree
+     - clock tree
+     - +49
+     - 0
+     - +9.3
+     - 
+     - 
+     - 11,153
+     - 
+   * - L2
+     - macro rows off the M4 pin grid
+     - global route, failed
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - L3
+     - macro rows on the M4 grid
+     - detailed route
+     - +68
+     - 0
+     - +10
+     - 6
+     - 1,320
+     - 11,455
+     - 
+   * - L4
+     - macros clear of M5 tracks
+     - GDS
+     - +76
+     - 0
+     - +10
+     - 12
+     - 0
+     - 11,565
+     - 36,357
+   * - L5
+     - trunk buffer on ``core_clk``, input hold pad 45 ps
+     - GDS and ECO
+     - +71
+     - 0
+     - +10
+     - 5
+     - 0
+     - 
+     - 35,896
+   * - L6
+     - input hold pad 25 ps; first whole sign-off
+     - GDS and ECO, sign-off FAIL
+     - +99
+     - 0
+     - +2.7
+     - 5
+     - 0
+     - 6,011 cells (sign-off)
+     - 35,279
+   * - L7
+     - north input pad 55 ps
+     - GDS and ECO
+     - +51
+     - 0
+     - +4.0
+     - 9
+     - 0
+     - 
+     - 35,291
+   * - L8
+     - lane entry gates on the first tree buffer (dropped)
+     - GDS and ECO
+     - +38
+     - 0
+     - +9.7
+     - 9
+     - 0
+     - 
+     - 36,430
+   * - L9
+     - every clock gate sized up before the tree
+     - GDS and ECO
+     - +28
+     - 0
+     - +9.9
+     - 8
+     - 0
+     - 
+     - 
+   * - L10
+     - north input pad 35 ps
+     - GDS and ECO
+     - +72
+     - 0
+     - +9.6
+     - 4
+     - 0
+     - 
+     - 
+   * - L11
+     - clean ``make signoff``
+     - GDS, ECO, views, sign-off
+     - +71.5 (sign-off)
+     - 0
+     - +9.6 (sign-off)
+     - 8
+     - 0
+     - 6,022 cells (sign-off)
+     - 35,223
+
+Records
+-------
+
+* ``size.rst``: cell counts at synthesis and placement, and the choice of
+  EB_DEPTH (P1, P2).
+* ``macro_clocks.rst``: clocking the macros ahead of their write registers
+  (L1, L4, L9).
+* ``macro_access.rst``: macro pins on the routing grid (L2, L3).
+* ``first_signoff.rst``: the first whole sign-off and its fixes (L6, L7, L10).
+* ``signoff.rst``: the final sign-off (L11 and its recorded run).

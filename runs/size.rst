@@ -1,0 +1,35 @@
+Size and buffer depth
+=====================
+
+The specification plans about 50,000 placed cells and lets the lane buffer
+depth range from 4 to 8 entries, with the depth chosen so that the placed
+count comes nearest 50,000.
+
+Run P1, the first synthesis of the whole RTL, gave 29,236 cells with 10,142
+registers and 4,757 um2 of logic. Placement with scan flops swapped in gave
+33,420 cells, 37,226 with taps and end caps, at 51.3% utilization. Run P2,
+with the finished core, gave 26,860 cells at synthesis and 30,934 placed.
+
+A unit synthesis of the lane receiver gave 1,420, 1,624, 1,782, 2,078 and
+2,188 cells for depths 4 to 8, so each entry costs about 770 cells over the
+four lanes, not the 1,400 that the plan estimated. Every depth below 8 moves
+the count further from 50,000, so EB_DEPTH stays at 8, the largest allowed.
+The final layout (L11) has 35,223 placed cells, of which about 3,200 are hold
+cells. The block is therefore about 30% under its planned size. No logic was
+added to reach it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Point
+     - Cells
+   * - first synthesis (P1)
+     - 29,236
+   * - first placement (P1)
+     - 33,420
+   * - synthesis, finished core (P2)
+     - 26,860
+   * - placement, finished core (P2)
+     - 30,934
+   * - final layout (L11, sign-off)
+     - 35,223
