@@ -516,3 +516,8 @@ are not scanned. In shift mode one test clock drives all six clock pins and
 ``scan_en`` is high, which also opens every clock gate. Every reset pin must
 be held high (inactive) throughout the shift. The scan flops have an
 inverting output, so a chain may invert its data.
+
+Status
+------
+
+The RTL that this document describes is frozen at commit 98ce26e.
