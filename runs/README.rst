@@ -44,6 +44,16 @@ runs with.
      - 
      - 4,565 logic
      - 26,860 synthesis, 30,934 placed
+   * - P3
+     - placement of the netlist that L11 signs off (the CI flow)
+     - placement
+     - -170.1 (ideal clocks)
+     - -208.2
+     - -3.4
+     - 0
+     - 
+     - 5,620 cells
+     - 26,748 synthesis, 31,219 placed
    * - L1
      - bank clock gates hung straight on the tree
      - clock tree
@@ -154,6 +164,16 @@ runs with.
      - 0
      - 6,022 cells (sign-off)
      - 35,223
+   * - L12
+     - full adder barred in synthesis (taken back)
+     - GDS, sign-off FAIL on static drop (VSS 3.60%)
+     - +71.9 at placement
+     - 0
+     - 
+     - 9
+     - 0
+     - 5,611 cells at placement
+     - 31,084 placed
 
 Records
 -------
@@ -164,4 +184,11 @@ Records
   (L1, L4, L9).
 * ``macro_access.rst``: macro pins on the routing grid (L2, L3).
 * ``first_signoff.rst``: the first whole sign-off and its fixes (L6, L7, L10).
-* ``signoff.rst``: the final sign-off (L11 and its recorded run).
+* ``parity_synthesis.rst``: the parity trees at placement, and why the
+  setting that mends them was taken back (P3, L12).
+* ``signoff.rst``: the final sign-off (L11 and its recorded run), with the
+  command's output in ``signoff_L11.txt``, the clock report in
+  ``clock_report.txt`` and the Gray bus report in ``gray_bus_report.txt``.
+
+``signoff.csv`` is written by ``signoff run signoff/leq.toml --record`` and
+committed as it was written.
