@@ -190,5 +190,6 @@ Records
   command's output in ``signoff_L11.txt``, the clock report in
   ``clock_report.txt`` and the Gray bus report in ``gray_bus_report.txt``.
 
-``signoff.csv`` is written by ``signoff run signoff/leq.toml --record`` and
+``layout.png`` is drawn by ``flow/picture.tcl`` (``make picture``) from the
+final DEF of L11. ``signoff.csv`` is written by ``signoff run signoff/leq.toml --record`` and
 committed as it was written.
