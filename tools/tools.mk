@@ -23,7 +23,9 @@ CELL_LEFS := $(ASAP7_LEF)/asap7sc7p5t_28_R_1x_220121a.lef $(ASAP7_LEF)/asap7sc7p
 
 # Cells barred in synthesis: weak sizes, scan flops (swapped in after the floorplan),
 # and DFFHQx4, which has no scan twin
-SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQ*
+# The full adder is barred too: mapped as a three-input XOR in the byte parity trees
+# behind the macros, its 230 ps output slews cost 170 ps at placement.
+SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* FAx1_ASAP7* SDF* DFFHQx4* DFFLQ*
 FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 # Synthesis
