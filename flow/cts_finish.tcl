@@ -343,6 +343,11 @@ puts "cts: $chained hold delay cells on [llength $lane_ports] lane inputs"
 
 # Repair setup and hold on the finished trees
 repair_timing_helper
+
+# Spread the strong buffers at the core_clk root over several grid straps
+# Left together they share one rail segment, whose static drop then exceeds the limit.
+set root_cluster [get_cells {core_clock_trunk_buffer* bank_clock_buffer_* clkbuf_0_core_clk*}]
+set_placement_padding -instances $root_cluster -left 24 -right 24
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
