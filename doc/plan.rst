@@ -188,13 +188,13 @@ Size
 
 The core is sized so that the placed cell area, scan flops included, plus the
 5,337 um2 of the 19 macros fills 54% of it. The first synthesis of the whole
-design gave 4,555 um2 of logic and 10,136 flops. Swapping every flop for its
+design gave 4,592 um2 of logic and 10,136 flops. Swapping every flop for its
 scan twin adds 739 um2, and placement, the trees and repair add about 15%,
-so the placed estimate is 6,088 um2. The core is then (6,088 + 5,337) / 0.54 =
-21,157 um2, at 1.6:1 about 184.9 x 115.6 um once its edges are snapped to the
-row and track grids. A margin of 2.16 um on every side gives a die of 189.2 x
-119.9 um (22,683 um2). After the layout the cells, taps and macros fill 53.7%
-of the core.
+so the placed estimate is 6,130 um2. The core is then (6,130 + 5,337) / 0.54 =
+21,235 um2, at 1.6:1 about 185.2 x 116.1 um (21,504 um2) once its edges are
+snapped to the row and track grids. A margin of 2.16 um on every side gives a
+die of 189.5 x 120.4 um (22,824 um2). After the layout the cells, taps and
+macros fill 53.4% of the core.
 
 Bands
 ~~~~~
@@ -222,7 +222,7 @@ From south to north the core holds four bands:
        macro at the middle, and the slot state and registers at the west end
        near the AXI4-Lite pins
    * - north
-     - 104.9 to 117.7
+     - 104.9 to 118.3
      - the intake flops, the final merge and the result registers under their
        pins, with ``core_clk`` entering at the middle of the north edge
 
@@ -268,7 +268,7 @@ Power grid
 The grid has M1 and M2 rails, M5 and M6 straps that also cross every macro's
 M4 supply pins, and an M7, M8 and M9 mesh at a 10.8 um pitch whose M9 straps
 are the block's supply pins. At a 21.6 um mesh the drop was 5%, at 10.8 um it
-is 2.3% with the bump array that the sign-off configuration lists (16 um pads
+is 2.7% with the bump array that the sign-off configuration lists (16 um pads
 in five columns and four rows). The drop analysis takes each SRAM at its
 workload power plus 0.5 mW, so that every SRAM is counted at 4 mW or more.
 
@@ -278,11 +278,14 @@ Clock trees
 Every clock gate of the RTL is sized up before the tree is built, so that it
 drives its own first level. The bank gates are taken off ``core_clk`` before
 the tree and hung on its root afterwards, each through a buffer of its own,
-so that the macros are clocked 48 to 66 ps ahead of their write registers,
-which covers their 50 ps hold. A trunk buffer behind the root carries the
-registers. ``cfg_clk`` is balanced to ``core_clk`` within 3 ps. The lane
-trees come to 188 to 224 ps at SS, within the 230 ps budget, and each lane
-data input gets a hold chain ahead of its fanout to the eight entries.
+so that the macros are clocked about 36 to 64 ps ahead of their write
+registers, and hold repair covers what their 50 ps hold still needs. A trunk
+buffer behind the root carries the registers. The strong buffers at the
+root are spread over several grid straps, because side by side in one row
+they raised the static drop there to 3.6%. ``cfg_clk`` is balanced to
+``core_clk`` within 10 ps. The lane trees come to 170 to 185 ps at SS, within
+the 230 ps budget, and each lane data input gets a hold chain ahead of its
+fanout to the eight entries.
 
 RTL freeze
 ----------

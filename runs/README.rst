@@ -165,7 +165,7 @@ runs with.
      - 6,022 cells (sign-off)
      - 35,223
    * - L12
-     - full adder barred in synthesis (taken back)
+     - full adder barred in synthesis
      - GDS, sign-off FAIL on static drop (VSS 3.60%)
      - +71.9 at placement
      - 0
@@ -174,6 +174,18 @@ runs with.
      - 0
      - 5,611 cells at placement
      - 31,084 placed
+   * - L13
+     - full adder barred again; strong buffers at the ``core_clk`` root
+       spread over several grid straps; ``make views picture`` and sign-off
+       with ``--record``
+     - GDS, ECO, views, sign-off PASS
+     - +71.9 at placement, +78.4 (sign-off)
+     - 0
+     - +7.2 (sign-off)
+     - 9
+     - 0
+     - 6,030 cells (sign-off)
+     - 35,257
 
 Records
 -------
@@ -184,12 +196,12 @@ Records
   (L1, L4, L9).
 * ``macro_access.rst``: macro pins on the routing grid (L2, L3).
 * ``first_signoff.rst``: the first whole sign-off and its fixes (L6, L7, L10).
-* ``parity_synthesis.rst``: the parity trees at placement, and why the
-  setting that mends them was taken back (P3, L12).
-* ``signoff.rst``: the final sign-off (L11 and its recorded run), with the
-  command's output in ``signoff_L11.txt``, the clock report in
+* ``parity_synthesis.rst``: the parity trees at placement and the clock
+  root's static drop (P3, L12, L13).
+* ``signoff.rst``: the final sign-off (L13), with the command's output in
+  ``signoff_L13.txt``, the clock report in
   ``clock_report.txt`` and the Gray bus report in ``gray_bus_report.txt``.
 
 ``layout.png`` is drawn by ``flow/picture.tcl`` (``make picture``) from the
-final DEF of L11. ``signoff.csv`` is written by ``signoff run signoff/leq.toml --record`` and
+final DEF of L13. ``signoff.csv`` is written by ``signoff run signoff/leq.toml --record`` and
 committed as it was written.

@@ -14,8 +14,8 @@ A unit synthesis of the lane receiver gave 1,420, 1,624, 1,782, 2,078 and
 2,188 cells for depths 4 to 8, so each entry costs about 770 cells over the
 four lanes, not the 1,400 that the plan estimated. Every depth below 8 moves
 the count further from 50,000, so EB_DEPTH stays at 8, the largest allowed.
-The final layout (L11) has 35,223 placed cells, of which about 3,200 are hold
-cells. The block is therefore about 30% under its planned size. No logic was
+The final layout (L13) has 35,257 placed cells, hold and tree cells
+included. The block is therefore about 30% under its planned size. No logic was
 added to reach it.
 
 .. list-table::
@@ -31,5 +31,5 @@ added to reach it.
      - 26,860
    * - placement, finished core (P2)
      - 30,934
-   * - final layout (L11, sign-off)
-     - 35,223
+   * - final layout (L13, sign-off)
+     - 35,257
