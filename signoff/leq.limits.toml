@@ -108,3 +108,8 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_mkeys_per_s"
 min = 1066.6
+
+# die outline of the frozen floorplan: 54% starting utilization at 1.6:1
+[[goal]]
+figure = "die_area_um2"
+max = 22825
