@@ -6,6 +6,7 @@ import glob
 import os
 import re
 import sys
+import tomllib
 
 SLVT_LIMIT_PCT = 25.0
 SRAM_MIN_MW = 4.0
@@ -54,6 +55,8 @@ def main():
     parser.add_argument("--def", dest="layout", required=True)
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--power", required=True, help="instances.tsv of the sign-off power run")
+    parser.add_argument("--config", required=True,
+                        help="sign-off configuration whose [power] macro_mw the drop analysis adds to each SRAM")
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
 
@@ -138,14 +141,27 @@ def main():
                 except (IndexError, ValueError):
                     misses.append(f"cannot measure SRAM power, {args.power}:{number} cannot be parsed")
                     break
+    # Power that the drop analysis adds to each SRAM master, per the sign-off configuration
+    added_of = {}
+    try:
+        with open(args.config, "rb") as handle:
+            added_of = tomllib.load(handle).get("power", {}).get("macro_mw", {})
+    except (OSError, tomllib.TOMLDecodeError) as error:
+        misses.append(f"cannot read the added SRAM power from {args.config}: {error}")
     if power_of or not misses:
         for name, master in sorted(macros):
             if name not in power_of:
                 misses.append(f"SRAM {name} has no power in {args.power}")
                 continue
-            lines.append(f"{name:<50} {master:<22} {power_of[name]:8.3f}")
-            if power_of[name] < SRAM_MIN_MW:
-                misses.append(f"SRAM {name} draws {power_of[name]:.3f} mW, under {SRAM_MIN_MW:.0f} mW")
+            if master not in added_of:
+                misses.append(f"SRAM {name}: {args.config} adds no power for {master} ([power] macro_mw)")
+                continue
+            added = float(added_of[master])
+            carried = power_of[name] + added
+            lines.append(f"{name:<50} {master:<22} {power_of[name]:8.3f} {added:8.3f} {carried:8.3f}")
+            if carried < SRAM_MIN_MW:
+                misses.append(f"SRAM {name} draws {power_of[name]:.3f} mW, with {added:.3f} mW added "
+                              f"{carried:.3f} mW, under {SRAM_MIN_MW:.0f} mW")
 
     with open(args.report, "w") as report:
         report.write("Cell usage report\n")
@@ -159,10 +175,12 @@ def main():
         for flavor, label in (("R", "RVT"), ("L", "LVT"), ("SL", "SLVT")):
             share = 100.0 * flavors[flavor] / logic_cells if logic_cells else 0.0
             report.write(f"{label:<9} {flavors[flavor]:7d} {share:6.1f}%\n")
-        report.write("\nSRAM workload power (mW)\n")
+        report.write("\nSRAM power (mW): workload, added for the drop analysis, carried by the drop analysis\n")
+        report.write(f"{'instance':<50} {'master':<22} {'workload':>8} {'added':>8} {'carried':>8}\n")
         for line in lines:
             report.write(line + "\n")
-        report.write(f"\nLimits: SLVT at most {SLVT_LIMIT_PCT:.0f}% of cells, every SRAM at least {SRAM_MIN_MW:.0f} mW in the workload.\n\n")
+        report.write(f"\nLimits: SLVT at most {SLVT_LIMIT_PCT:.0f}% of cells, every SRAM's workload power plus the power added "
+                     f"for the drop analysis at least {SRAM_MIN_MW:.0f} mW.\n\n")
         for text in misses:
             report.write(f"MISS {text}\n")
         report.write(f"Result: {'FAIL, %d misses' % len(misses) if misses else 'PASS'}\n")

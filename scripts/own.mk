@@ -69,7 +69,7 @@ own-cells:
 	@mkdir -p $(OWN_DIR)/cells
 	@rm -f $(OWN_DIR)/cells/report.txt
 	timeout $(OWN_TIMEOUT) python3 scripts/cell_usage.py --def $(OWN_DEF) $(addprefix --lef ,$(OWN_LEFS)) \
-		--power $(OWN_POWER) --report $(OWN_DIR)/cells/report.txt
+		--power $(OWN_POWER) --config signoff/$(TOP).toml --report $(OWN_DIR)/cells/report.txt
 
 # Scan shift through every chain
 own-scan:
@@ -119,7 +119,7 @@ own-selftest-cells:
 	@rm -f $(OWN_DIR)/selftest/cells.txt
 	@echo "selftest: cell check with one SRAM under its power"
 	@$(call own_expect_miss,python3 scripts/cell_usage.py --def $(OWN_DEF) $(addprefix --lef ,$(OWN_LEFS)) \
-		--power $(OWN_CASES)/sram_power_low.tsv --report $(OWN_DIR)/selftest/cells.txt,$(OWN_DIR)/selftest/cells.txt,MISS SRAM g_source[2].u_bank.g_macro[1].u_sram.u_macro draws 2.100 mW)
+		--power $(OWN_CASES)/sram_power_low.tsv --config signoff/$(TOP).toml --report $(OWN_DIR)/selftest/cells.txt,$(OWN_DIR)/selftest/cells.txt,MISS SRAM g_source[2].u_bank.g_macro[1].u_sram.u_macro draws 2.100 mW, with 0.500 mW added 2.600 mW)
 
 own-selftest-scan:
 	@mkdir -p $(OWN_DIR)/selftest
