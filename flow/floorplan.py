@@ -19,10 +19,18 @@ MACRO_W = 8.36
 MACRO_H = 33.6
 MACRO_COUNT = 19
 
-# Targets of the plan
+# Targets of the plan, from which the outline was derived once
 UTILIZATION = 0.54
 ASPECT = 1.6
 CORE_MARGIN = 2.16
+
+# Frozen outline, reserved by chip integration at RTL freeze
+# Derived from the netlist of the RTL freeze at 54% starting utilization and an aspect of 1.6
+# (doc/plan.rst, section Floorplan); it no longer follows the netlist's area.
+DIE_W = 189.54
+DIE_H = 120.42
+CORE_W = 185.22
+CORE_H = 116.10
 
 # Growth from the synthesized netlist to the placed one
 # Scan swaps every plain flop for its scan twin; placement then adds hold cells on the
@@ -208,7 +216,7 @@ def main():
         sys.exit(f"floorplan: {macros} macros in the netlist, {MACRO_COUNT} expected")
     macro_area = MACRO_COUNT * MACRO_W * MACRO_H
 
-    # Size the core
+    # Outline that the plan's targets give for this netlist, printed beside the frozen one
     placed_area = (logic_area + scan_area) * (1 + PLACE_GROWTH)
     core_area = (placed_area + macro_area) / UTILIZATION
     for _ in range(3):
@@ -216,15 +224,26 @@ def main():
         height = core_area / width
         taps = (height / ROW_H) * (width / TAP_PITCH + 1) * TAP_AREA
         core_area = (placed_area + taps + macro_area) / UTILIZATION
-    core_w = snap_up(math.sqrt(core_area * ASPECT), 2 * SITE_W)
-    core_h = snap_up(core_area / core_w, 2 * ROW_H)
-    die_w = round(core_w + 2 * CORE_MARGIN, 3)
-    die_h = round(core_h + 2 * CORE_MARGIN, 3)
+    derived_w = snap_up(math.sqrt(core_area * ASPECT), 2 * SITE_W)
+    derived_h = snap_up(core_area / derived_w, 2 * ROW_H)
+
+    # Frozen outline and the utilization that this netlist gives in it
+    core_w = CORE_W
+    core_h = CORE_H
+    die_w = DIE_W
+    die_h = DIE_H
+    if abs(die_w - core_w - 2 * CORE_MARGIN) > 1e-6 or abs(die_h - core_h - 2 * CORE_MARGIN) > 1e-6:
+        sys.exit("floorplan: the frozen die and core do not differ by the core margin")
+    taps = (core_h / ROW_H) * (core_w / TAP_PITCH + 1) * TAP_AREA
+    utilization = (placed_area + taps + macro_area) / (core_w * core_h)
     x0 = CORE_MARGIN
     y0 = CORE_MARGIN
     print(f"floorplan: logic {logic_area:.0f} um2, scan +{scan_area:.0f} um2 on {flops} flops, "
-          f"placed estimate {placed_area:.0f} um2, macros {macro_area:.0f} um2")
-    print(f"floorplan: core {core_w:.3f} x {core_h:.3f} um, die {die_w:.3f} x {die_h:.3f} um")
+          f"placed estimate {placed_area:.0f} um2, taps {taps:.0f} um2, macros {macro_area:.0f} um2")
+    print(f"floorplan: frozen core {core_w:.3f} x {core_h:.3f} um, die {die_w:.3f} x {die_h:.3f} um")
+    print(f"floorplan: estimated utilization {100 * utilization:.1f}% in the frozen core "
+          f"(the targets of {100 * UTILIZATION:.0f}% at {ASPECT} would give a core of "
+          f"{derived_w:.3f} x {derived_h:.3f} um for this netlist)")
 
     # Share the free height between the bands by their logic
     free = core_h - 2 * MACRO_H
@@ -304,6 +323,8 @@ def main():
         "die": [0.0, 0.0, die_w, die_h],
         "core": [x0, y0, round(x0 + core_w, 3), round(y0 + core_h, 3)],
         "utilization_target": UTILIZATION,
+        "utilization_estimate": round(utilization, 4),
+        "derived_core": [derived_w, derived_h],
         "logic_area_um2": round(logic_area, 1),
         "scan_area_um2": round(scan_area, 1),
         "placed_estimate_um2": round(placed_area, 1),
