@@ -103,7 +103,7 @@ $(STAMPS)/%.sha: FORCE
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 PLACE_INPUTS := $(NETLIST) $(SDC_FUNC) flow/config.mk flow/floorplan.py flow/pins.tcl flow/macros.tcl \
-	flow/pdn.tcl flow/scan_swap.tcl flow/scan_stitch.tcl
+	flow/pdn.tcl flow/scan_swap.tcl flow/scan_stitch.tcl flow/gray_groups.tcl
 CTS_INPUTS := flow/cts_prepare.tcl flow/cts_finish.tcl constraints/layout.sdc
 FINAL_INPUTS := flow/final.tcl
 ECO_INPUTS := flow/eco.tcl

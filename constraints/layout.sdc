@@ -23,3 +23,17 @@ for {set chain 0} {$chain < 8} {incr chain} {
     set chain_clock [lindex $chain_clocks $chain]
     set_input_delay {*}[at_mean_arrival $chain_clock] -min [expr {-$hold_pad}] [get_ports "scan_in\[$chain\]"]
 }
+
+# Hold each Gray pointer bit to a tight bound in layout
+# The first synchronizer stage sits in a fence beside its pointer register (flow/gray_groups.tcl),
+# and the fastest bit takes about 100 ps at SS (clock to QN and one inverter). A layout bound of
+# 180 ps makes timing repair shorten any bit that would widen the bus's spread towards the
+# specification's 150 ps. Sign-off keeps the specification's 600 ps per bit.
+set gray_layout_bound 180
+foreach lane {0 1 2 3} {
+    set buffer "g_lane\[$lane\].u_lane_rx.u_buffer"
+    set_max_delay $gray_layout_bound -ignore_clock_latency -from [get_cells "$buffer.write_code*"] \
+        -to [get_cells "$buffer.u_write_code_sync.sync_stage1*"]
+    set_max_delay $gray_layout_bound -ignore_clock_latency -from [get_cells "$buffer.read_code*"] \
+        -to [get_cells "$buffer.u_read_code_sync.sync_stage1*"]
+}
