@@ -22,7 +22,7 @@ include murphi/murphi.mk
 include scripts/own.mk
 
 .PHONY: all synth plan floorplan place check-place check-floorplan equiv early function model-test ci clean \
-	cts route final gds eco views picture signoff
+	cts route final gds eco views picture units signoff
 
 all: place
 
@@ -180,12 +180,20 @@ $(FLOW_DIR)/final.png: $(ECO_RESULTS)/6_final.gds flow/picture.tcl
 	LEQ_VARS=$(FLOW_VARS) LEQ_DEF=$(ECO_RESULTS)/6_final.def LEQ_PICTURE=$(shell readlink -f $(FLOW_DIR))/final.png \
 	QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl > $(FLOW_DIR)/picture.log 2>&1
 
+# Placement picture by unit, with each unit's cell area by floorplan band
+units: $(FLOW_DIR)/units.png
+
+$(FLOW_DIR)/units.png: $(ECO_RESULTS)/6_final.gds flow/unit_picture.py
+	$(or $(PYTHON_EXE),/opt/eda/bin/python3) flow/unit_picture.py --def $(ECO_RESULTS)/6_final.def \
+		$(foreach lef,$(CELL_LEFS),--lef $(lef)) --plan $(PLAN_DIR)/floorplan.json \
+		--out $@ --summary $(FLOW_DIR)/units.txt
+
 # Sign-off from a clean build: every stage to GDS, the sign-off command, then the project's own checks
 SIGNOFF_OUT := build/signoff/$(TOP)
 
 signoff:
 	$(MAKE) clean
-	$(MAKE) views picture
+	$(MAKE) views picture units
 	status=0; \
 	signoff run signoff/$(TOP).toml || status=1; \
 	$(MAKE) -q own-checks > /dev/null 2>&1; \

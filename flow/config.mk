@@ -30,6 +30,9 @@ export IO_PLACER_H = M4
 export IO_PLACER_V = M5
 export POST_FLOORPLAN_TCL = $(LEQ_ROOT)/flow/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(LEQ_ROOT)/flow/macros.tcl
+# Keep the macro placer's halo to the plan's. At its default of 10 um, once the lane band had
+# grown, it blocked the channels between the lane macros and packed the logic into the west half.
+export MACRO_PLACE_HALO = 1.08 1.08
 export PDN_TCL = $(LEQ_ROOT)/flow/pdn.tcl
 
 # Routing layers
@@ -38,6 +41,7 @@ export MAX_ROUTING_LAYER = M7
 
 # Placement
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(LEQ_ROOT)/flow/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(LEQ_ROOT)/flow/gray_groups.tcl
 export PLACE_DENSITY = 0.60
 export TNS_END_PERCENT = 100
 

@@ -206,6 +206,7 @@ def main():
             flops += 1
             twin = master.replace(base, SCAN_TWIN[base])
             scan_area += sizes[twin][0] * sizes[twin][1] - area
+            area = sizes[twin][0] * sizes[twin][1]
         if matches(name, LANE_UNITS):
             band_area["lane"] += area
         elif matches(name, NORTH_UNITS):

@@ -1,8 +1,9 @@
 # Gray pointer placement groups
 
-# Fence each pointer register with its synchronizer flops and the inverters between them.
-# Without a fence the synchronizer follows its core-side loads and one bit of a bus can cross
-# through repair buffers on a long wire, which widens the bus's spread at the first stage.
+# Fence each pointer register with its synchronizer flops and the inverters between them, where
+# global placement put them. Without a fence the synchronizer follows its core-side loads and one
+# bit of a bus can cross through repair buffers on a long wire, which widens the bus's spread at
+# the first stage. Detailed placement then keeps the bus inside its fence and other cells out.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set row [lindex [$block getRows] 0]
@@ -42,8 +43,12 @@ proc gray_path_cells {iterm} {
     return $cells
 }
 
-# Boxes that a fence must stay clear of: macros with their halo, and fences placed so far
+# Boxes that a fence must stay clear of: placement blockages, macros with their halo, and fences
 set blocked {}
+foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    lappend blocked [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
         set box [$inst getBBox]
@@ -51,6 +56,23 @@ foreach inst [$block getInsts] {
         lappend blocked [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
             [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
     }
+}
+
+# Free row area inside a box, after fixed cells such as taps and row ends
+proc gray_free_area {box rows fixed} {
+    lassign $box x0 y0 x1 y1
+    set free 0.0
+    foreach list [list $rows $fixed] sign {1 -1} {
+        foreach other $list {
+            lassign $other a0 b0 a1 b1
+            set w [expr {min($x1, $a1) - max($x0, $a0)}]
+            set h [expr {min($y1, $b1) - max($y0, $b0)}]
+            if {$w > 0 && $h > 0} {
+                set free [expr {$free + $sign * double($w) * $h}]
+            }
+        }
+    }
+    return $free
 }
 
 proc gray_overlaps {box blocked} {
@@ -62,6 +84,20 @@ proc gray_overlaps {box blocked} {
         }
     }
     return 0
+}
+
+# Rows and fixed cells, for the free area of a fence
+set rows {}
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    lappend rows [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+set fixed {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock] && [$inst isFixed]} {
+        set box [$inst getBBox]
+        lappend fixed [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
 }
 
 # Place a fence on each bus
@@ -101,8 +137,8 @@ foreach {name pointer_pattern sync_pattern} $buses {
         set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
         set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
     }
-    set rows [expr {max($group_min_rows, int(ceil(sqrt($area / $group_density) / $row_h)))}]
-    set height [expr {$rows * $row_h}]
+    set row_count [expr {max($group_min_rows, int(ceil(sqrt($area / $group_density) / $row_h)))}]
+    set height [expr {$row_count * $row_h}]
     set width [expr {int(ceil($area / $group_density / $height / $site_w)) * $site_w}]
     set center_x [expr {$sum_x / [llength $members]}]
     set center_y [expr {$sum_y / [llength $members]}]
@@ -123,7 +159,7 @@ foreach {name pointer_pattern sync_pattern} $buses {
             set x0 [expr {max([$core xMin], min($x0, [$core xMax] - $width))}]
             set y0 [expr {max([$core yMin], min($y0, [$core yMax] - $height))}]
             set box [list $x0 $y0 [expr {$x0 + $width}] [expr {$y0 + $height}]]
-            if {![gray_overlaps $box $blocked]} {
+            if {![gray_overlaps $box $blocked] && [gray_free_area $box $rows $fixed] >= $area / $group_density} {
                 set placed $box
                 break
             }
@@ -144,6 +180,7 @@ foreach {name pointer_pattern sync_pattern} $buses {
     set group [odb::dbGroup_create $region "gray_$name"]
     foreach inst $members {
         $group addInst $inst
+        $inst setLocation [expr {int($x0 + $x1) / 2}] [expr {int($y0 + $y1) / 2}]
     }
     puts [format "gray: %s fence of %d cells at (%.3f, %.3f) %.3f x %.3f um" $name [llength $members] \
         [expr {double($x0) / $dbu}] [expr {double($y0) / $dbu}] [expr {double($x1 - $x0) / $dbu}] [expr {double($y1 - $y0) / $dbu}]]

@@ -221,6 +221,3 @@ dict for {port chains} $chains_of {
     }
 }
 close $listing
-
-# Fence the Gray pointer buses
-source [file join [file dirname [info script]] gray_groups.tcl]
