@@ -20,6 +20,7 @@ PLACED_NETLIST := $(FLOW_DIR)/$(TOP)_placed.v
 include tools/tools.mk
 include murphi/murphi.mk
 include scripts/own.mk
+include flow/handoff.mk
 
 .PHONY: all synth plan floorplan place check-place check-floorplan equiv early function model-test ci clean \
 	cts route final gds eco views picture units signoff
@@ -199,6 +200,7 @@ signoff:
 	$(MAKE) -q own-checks > /dev/null 2>&1; \
 	if [ $$? -ne 2 ]; then $(MAKE) -k own-checks || status=1; \
 	else echo "signoff: no own-checks target"; status=1; fi; \
+	$(MAKE) views-check || status=1; \
 	exit $$status
 
 clean:
