@@ -101,6 +101,19 @@ set_max_delay 900 -ignore_clock_latency -from $reset_inputs
 # Leave hold out on the reset pins, whose release is synchronized
 set_false_path -hold -from $reset_inputs
 
+# Gray pointer bound from the buffer depth
+# A word written at a lane edge frees its entry for the write side once the write pointer has
+# crossed (B), met a core edge within one core period, passed the second stage and the read, and
+# the read pointer has crossed back (B) and passed both lane stages. The write side needs the
+# entry again EB_DEPTH lane periods after it wrote it at full rate, so
+#   2 B <= (EB_DEPTH - 2) x lane period - 3 x core period
+# less the setup uncertainty of both clocks. That is 384 ps at a depth of 4, and more than the
+# specification's 600 ps from a depth of 5. The bound is rounded down to 50 ps.
+# Keep eb_depth equal to the RTL's EB_DEPTH.
+set eb_depth 8
+set gray_room [expr {(($eb_depth - 2) * 1875.0 - 3 * 937.5) / 2 - 56.25 - 28.125}]
+set gray_bound [expr {min(600, 50 * int($gray_room / 50))}]
+
 # Lane crossings, each bounded instead of timed between unrelated clocks
 foreach {lane lane_clock} {0 qdr_rclk0 1 qdr_rclk1 2 rld_rclk0 3 rld_rclk1} {
     set receiver "g_lane\[$lane\].u_lane_rx"
@@ -110,14 +123,14 @@ foreach {lane lane_clock} {0 qdr_rclk0 1 qdr_rclk1 2 rld_rclk0 3 rld_rclk1} {
     set lane_side_sync [get_cells "$receiver.u_enable_sync.sync_stage1*"]
     set core_side_sync [get_cells "$receiver.u_ready_sync.sync_stage1* $receiver.u_buffer.u_overflow_sync.sync_stage1*"]
 
-    # Bound each write pointer bit to its first synchronizer stage at 600 ps
+    # Bound each write pointer bit to its first synchronizer stage
     # The pointer changes one bit a step, so a bounded skew keeps every sample one step off at most.
-    set_max_delay 600 -ignore_clock_latency -from [get_clocks $lane_clock] -to $write_pointer_sync
+    set_max_delay $gray_bound -ignore_clock_latency -from [get_clocks $lane_clock] -to $write_pointer_sync
     # Leave hold out on the write pointer, as on every crossing
     set_false_path -hold -from [get_clocks $lane_clock] -to $write_pointer_sync
 
-    # Bound each read pointer bit to its first synchronizer stage at 600 ps
-    set_max_delay 600 -ignore_clock_latency -from [get_clocks core_clk] -to $read_pointer_sync
+    # Bound each read pointer bit to its first synchronizer stage
+    set_max_delay $gray_bound -ignore_clock_latency -from [get_clocks core_clk] -to $read_pointer_sync
     # Leave hold out on the read pointer
     set_false_path -hold -from [get_clocks core_clk] -to $read_pointer_sync
 
