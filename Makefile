@@ -20,6 +20,7 @@ PLACED_NETLIST := $(FLOW_DIR)/$(TOP)_placed.v
 include tools/tools.mk
 include murphi/murphi.mk
 include scripts/own.mk
+include scripts/paths.mk
 include flow/handoff.mk
 
 .PHONY: all synth plan floorplan place check-place check-floorplan equiv early function model-test ci clean \
