@@ -61,9 +61,12 @@ HALO_Y = 1.08
 MIN_CHANNEL_ROWS = 10.0
 
 # Least band heights, so that every band keeps a few rows of logic
+# The north band's 13 um keeps the table macro row at 71.28 um. One row step higher, the
+# east-most table macro lay further from its nearest VDD feed, and the static drop there rose
+# from 2.72% to 2.95% of the 3% allowed.
 MIN_LANE_BAND = 12.0
 MIN_MIDDLE_BAND = 8.1
-MIN_NORTH_BAND = 10.8
+MIN_NORTH_BAND = 13.0
 BAND_DENSITY = 0.62
 
 # Scan flops by plain flop
