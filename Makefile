@@ -22,6 +22,8 @@ include murphi/murphi.mk
 include scripts/own.mk
 include scripts/paths.mk
 include flow/handoff.mk
+include tb/bench.mk
+include formal/formal.mk
 
 .PHONY: all synth plan floorplan place check-place check-floorplan equiv early function model-test ci clean \
 	cts route final gds eco views picture units signoff
@@ -92,7 +94,7 @@ function:
 model-test:
 	python3 tests/test_model.py
 
-ci: function model-test place check-floorplan equiv early
+ci: function model-test bench bench-selftest depth4 formal place check-floorplan equiv early
 
 # Stage inputs by content
 # Each stage lists its inputs' checksums in a file that is rewritten only when one of them

@@ -5,7 +5,9 @@ The latency equalizer is verified at its ports by one self-checking
 testbench, ``tb/leq_tb.sv`` (top ``leq_tb``). It was written from Interface of
 the latency equalizer, not from the RTL, and it never looks inside the design,
 which stands once as ``dut``. A reference model of the same rules,
-``model/leq_model.py``, is kept beside it with its own tests.
+``model/leq_model.py``, is kept beside it with its own tests. A monitor on the
+SRAM macros' pins, compiled in only for the project's own runs, and three
+formal proofs under ``formal/`` answer what the ports cannot show.
 
 How the testbench is built
 --------------------------
@@ -14,8 +16,12 @@ Every clock and reset pin is driven by the testbench. ``core_clk`` runs at the
 period given by ``+period_ns`` (0.9375 ns), and ``cfg_clk`` at half its rate
 with aligned rising edges. Each lane clock starts at a random phase and runs
 at 1.875 ns with a small frequency offset, so that its phase drifts by more
-than one full period over the run. The least drift of the four lanes is
-printed at the end of every run.
+than one full period over the run. At the end of every run the testbench
+prints, for each lane, the start phase and the drift that it measured at the
+pins. The start phase is the time of the lane's first rising edge after a
+``cfg_clk`` rising edge, and the drift is the shift of its last edge against a
+clock of exactly 1.875 ns, in lane periods. Edges of an overflow burst are
+left out, and a lane that ran a burst gets no drift figure.
 
 The ports are driven by bus models:
 
@@ -42,6 +48,32 @@ that no port takes a transfer while the logic behind it is in reset, and
 every output is checked to hold between rising edges of its clock. A run ends
 with ``BENCH PASS`` when it saw no mismatch and checked at least one result,
 and a watchdog ends a run that hangs with ``BENCH FAIL``.
+
+The scoreboard also counts what a receiver of the results sees: keys in,
+results out, and results that came early (before cycle *t* + L of their key),
+late (after it) or not at all. Every run prints these counts with its seed.
+
+Macro reads
+~~~~~~~~~~~
+
+The banks read their macros only for a release, so a read at any other edge
+reaches no port. To check it, ``tb/leq_macro_reads.sv`` binds a monitor to
+every ``fakeregfile_128x64`` model. It counts each rising edge of a macro's
+read clock with its read enable high, and notes the row. When the monitor is
+compiled in and the run is given ``+macro_reads``, the scoreboard checks at
+every core edge that either no macro is read or each of the 19 macros is read
+once, all at the same row. Reads must come exactly at the edge three cycles
+before a key's result, which ends cycle 1 of the release (Plan of the latency
+equalizer, section Release), and each key must read the row after the
+previous key's. The edges from one cycle before to eight after a ``core_rst_n``
+fall are left open. A run with ``+macro_reads`` fails if the monitor is
+missing.
+
+The monitor is the one place where a run looks inside the design. The sign-off
+command refuses a bench that does so (its ``design`` check reports
+``bench/inside`` for the ``bind``), so the monitor is not listed in
+``design.json``. The sign-off runs build the testbench without it, and the
+macro read check then stays off. It runs in ``make bench`` and ``make depth4``.
 
 The reference model ``model/leq_model.py`` runs a trace of keys, returns,
 resets and register accesses and reports every mismatch with the expected
@@ -126,13 +158,16 @@ each.
      - 20 us each
      - 1.1 to 1.3 s
 
-All twelve runs took 7.8 s together.
+All twelve runs took 7.8 s together. With the result counters and the lane
+phase report added they took 12.0 s in the run under Results.
+The ``drift`` run also serves the specification's run with random start
+phases and a full period of drift (see Phase and drift).
 
 Running the testbench
 ---------------------
 
-The Makefile has no target for the testbench. The sign-off command builds it
-with Verilator and runs every entry of ``bench.plusargs``::
+The sign-off command builds the testbench with Verilator and runs every entry
+of ``bench.plusargs``::
 
     signoff run signoff/leq.toml --only bench
 
@@ -142,12 +177,45 @@ under ``build/signoff/leq/bench/``. To repeat one run, use its ``.cmd`` file
 and add ``+trace``, which prints every key, return, release and drain point as
 the scoreboard sees it.
 
+``tb/bench.mk`` runs the testbench in the simulator, with the macro read
+monitor compiled in. The simulator and its options are named in ``tools/``.
+Each run passes only when its last verdict is ``BENCH PASS``, and its log is
+kept under ``build/bench/``. The times are wall times on this machine.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 62 14
+
+   * - Target
+     - What it runs
+     - Time
+   * - ``make bench``
+     - Every entry of ``bench.plusargs`` with ``+macro_reads``
+     - 9 s
+   * - ``make bench-selftest``
+     - The ``workload`` run on a copy of the RTL whose banks read at every
+       edge, which must fail on the macro read check
+     - 1 s
+   * - ``make depth4``
+     - ``workload`` (seed 1) and ``drift`` (seeds 1 to 3) with lane buffers
+       of four entries (see Lane buffers of four entries)
+     - 5 s
+   * - ``make phase-drift``
+     - ``drift`` at seeds 1 to 5, written up in ``runs/phase_drift.rst``
+     - 6 s
+   * - ``make phase-drift-selftest``
+     - The report on a ``drift`` log edited to show one late result, which
+       must fail
+     - 1 s
+
 Results
 -------
 
-The figures below come from this command, run on 2026-12-25::
+The figures below come from this command, run on 2026-12-25 after the result
+counters, the lane phase report and the macro read check were added, with its
+output in a working folder::
 
-    signoff run signoff/leq.toml --only lock,design,bench,coverage,mutants --out build/signoff/bench
+    signoff run signoff/leq.toml --only lock,design,bench,coverage,mutants
 
 .. list-table::
    :header-rows: 1
@@ -174,74 +242,204 @@ The figures below come from this command, run on 2026-12-25::
      - 1,066.7 M keys/s
      - one key per cycle
 
-The run before the OVFL check of the ``registers`` run was added, with its
-output in a working folder, gave the same figures and the same three
-survivors. The check does not change them, for the reason given below.
+The earlier runs, before the OVFL check of the ``registers`` run and before
+the additions above, gave the same figures and the same three survivors. The
+sign-off runs do not compile the macro read monitor in, and they take no
+proof, so all three still count as survivors there. Each is answered below.
 
 Surviving mutants
 -----------------
 
-No legal stimulus was found that shows any of the three survivors at a port
-or register. Each is argued below to be equivalent under the rules of the
-specification. These are arguments from the RTL, not proofs.
-
 .. list-table::
    :header-rows: 1
-   :widths: 8 42 50
+   :widths: 8 30 42 20
 
    * - Mutant
      - Change
-     - Disposition
+     - What was run
+     - Result
    * - 29
      - ``rtl/leq_elastic_buffer.sv:99``, lane 0: the write-side reset no
        longer clears ``overflow_toggle``
-     - Equivalent for resets of at least the minimum length
+     - Miter of the lane receiver against the mutated copy, for resets of at
+       least the specification's minimum (proof ``overflow_reset``)
+     - Proved equal, at EB_DEPTH 8 and 4
    * - 95
      - ``rtl/leq_slot_state.sv:171``, source 4: ``source_live`` read as 1 in
        the pointer update of ``any_pending``
-     - Equivalent, since a table port leaves only when nothing is pending
+     - Invariant that a table port that is out has no slot pending, on the
+       intake, slot state and release (proof ``source_out``)
+     - Proved, so the mutant is equal to the RTL
    * - 107
      - ``rtl/leq_bank.sv:33``, source 5: the bank's ``read_enable`` stuck at 1
-     - Equivalent, since the extra reads reach no output
+     - The macro read check, on a copy of the RTL with the mutant applied
+     - Caught
 
-Mutant 29. A dropped word toggles ``overflow_toggle`` on the lane clock, and
-the core counts each change that it sees through a synchronizer, unless the
-core side of the lane is in reset. Both sides take their reset from the same
-pin (the lane reset ANDed with ``core_rst_n``). The core side is in reset from
-the second ``core_clk`` edge after the pin falls, and a change made after the
-fall reaches the edge detector no earlier than the third, so the clear of the
-toggle is never counted. The core side leaves reset four core edges after the
-pin rises, which with the 20-cycle minimum is long after the clear. For the
-rest of the write-side reset, once the read pointer's reset has crossed to the
-lane clock, both buffer pointers sit at their reset value, so no word is
-dropped and the mutant's toggle does not move. A drop before that is seen
-while the core side is still in reset. What remains is the stored parity of
-the toggle, which no output shows, because OVFL counts changes.
+Mutant 107. A copy of the RTL was made in a working folder with a second bank
+module, ``read_enable`` tied to 1, used for source 5 alone. The ``workload``
+run with the monitor and ``+macro_reads`` failed on it in both Verilator and
+the simulator, at the first edge after the power-up window::
 
-The ``registers`` run now leaves lane 0 with an odd number of drops before
-three lane resets and one core reset, and checks OVFL[0] exactly after each.
-With the lane reset cut to 3 core cycles, below the minimum, that check fails
-on the RTL as it stands (OVFL[0] reads 14, expected 13) and passes with the
-mutant, so it sees the difference wherever the difference reaches the
-register. At 4 cycles both pass.
+    [9032] MISMATCH cycle 7: 3 macro reads with no key due for release
+    [9969] MISMATCH cycle 8: 3 macro reads with no key due for release
 
-Mutant 95. For a table port, ``source_live`` follows the applied enable, which
-changes only at a drain point or a core reset. A drain point needs every slot
-released and no key allocated in that cycle, so ``any_pending`` is 0 when the
-source leaves. While it is out, allocation masks it from every key, so
-``any_pending`` stays 0 until a later drain point enables it again. The
-mutant changes the next state only when ``source_live`` is 0 and
-``any_pending`` is 1, which that sequence does not reach. An assertion of
-that condition on sources 4 and 5, added to a copy of the RTL, never fired in
-the twelve runs.
+All twelve runs failed the same way, and all twelve passed on the RTL, in both
+simulators. ``make bench-selftest`` repeats the failure with every bank
+mutated.
 
-Mutant 107. The bank registers its read address in every cycle, and with the
-read enable stuck at 1 the macros read that row at every edge. The release
-captures the bank output at the edge after the read that the due cycle issues,
-and at that read both versions load the same row. The extra reads change the
-macro output only in cycles whose capture is not used, because the result,
-the counters and the slack are all gated by the release's own valid bits. The
-mutant costs read power and nothing at the ports.
+Mutant 95. The mutant changes the next state of ``any_pending`` only when
+``source_live`` is 0 and ``any_pending`` is 1. The ``source_out`` proof shows
+that no reachable state has both for sources 4 and 5, so in every reachable
+state the two designs take the same step, and they never part. The proof
+needs the accounting of the release as well, and it is split in two (see
+Formal proofs). Both parts pass on the RTL, and both pass on the mutated copy
+as well, as they must for an equal design.
+
+Mutant 29. The ``overflow_reset`` proof compares the lane receiver with a copy
+whose buffer is mutated, from any common input, with every lane reset held for
+at least 20 core edges and 10 lane edges. ``overflow``, ``word_valid``,
+``lane_out`` and ``write_ready`` stay equal in every cycle after the first
+reset. Cover statements reach a counted overflow and a reset that clears a
+toggle which a drop has set, so the proof is not empty. With resets allowed as
+short as 3 core edges and 1 lane edge the miter fails (step 118): words
+dropped during a short reset move the mutant's toggle, and its core side,
+already out of reset, counts the change. The ``registers`` run shows the other
+direction at a 3-cycle reset, where the RTL counts its own clear (OVFL[0]
+reads 14, expected 13).
+
+Formal proofs
+-------------
+
+The proofs run in SymbiYosys with Yosys's SystemVerilog reader. Each ``.sby``
+file in ``formal/`` has a harness in the ``_props.sv`` beside it.
+``formal/formal.mk`` runs them, each on one thread, with its work under
+``build/formal/``. ``make formal`` runs the proofs, and ``make
+formal-selftest`` runs each on a bad input, where it must give a
+counterexample on the named assertion. A proof passes only when the tool
+exits with 0. The times below are wall times over several runs, and a proof's
+time varies with the solver's path. ``make formal`` took 3 min 47 s on one
+thread and 1 min 41 s with ``-j 4``, and ``make formal-selftest`` took 65 s.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 14 44 16
+
+   * - Proof and task
+     - Engine
+     - Shows
+     - Result and time
+   * - ``source_out`` ``accounting``
+     - k-induction (smtbmc, Yices), depth 1
+     - The applied latency stays 16 to 120, the release delay line holds no
+       key above position L - 6, the slots between the release and
+       allocation pointers are exactly the keys in the delay line, and
+       ``in_use`` counts those keys and the release stages
+     - pass, 56 to 77 s
+   * - ``source_out`` ``pending``
+     - k-induction (smtbmc, Yices), depth 1
+     - Taking the accounting as given: for sources 4 and 5 ``source_live``
+       equals the applied enable, no slot is pending while the source is out,
+       a pending slot lies between the release and allocation pointers, and
+       the search's wrap and low-slot registers agree with them
+     - pass, 34 to 107 s
+   * - ``overflow_reset`` ``prove``
+     - PDR (ABC)
+     - The miter of mutant 29 at EB_DEPTH 8
+     - pass, 25 to 44 s
+   * - ``overflow_reset`` ``prove4``
+     - PDR (ABC)
+     - The same at EB_DEPTH 4
+     - pass, 18 to 24 s
+   * - ``overflow_reset`` ``cover``
+     - BMC (smtbmc, Yices), 200 steps
+     - A counted overflow (step 118) and a reset about to clear a set toggle
+       (step 80) are reachable
+     - pass, 25 to 29 s
+   * - ``source_out`` ``line_short``
+     - BMC (ABC), 300 steps
+     - Bad input: the delay line claimed one position shorter
+     - fails at step 260, 15 s
+   * - ``source_out`` ``lane_out``
+     - BMC (ABC), 300 steps
+     - Bad input: the same claim for lane 0, which a lane reset breaks
+     - fails at step 260, 13 s
+   * - ``overflow_reset`` ``short``
+     - BMC (smtbmc, Yices), 200 steps
+     - Bad input: later resets as short as 3 core edges and 1 lane edge
+     - fails at step 118, 28 s
+
+``source_out``. The harness holds the intake, the slot state and the release,
+the smallest set that holds the invariant, because the drain point that takes
+a table port out is the intake's, and its condition ``in_use == 0`` means
+nothing without the release. The harness drives the two reset flops as the
+top does, starts in a reset, and leaves every other input free, with
+``source_take`` standing for any behaviour of the source writers. LATENCY is
+assumed to hold 16 to 120, which the register guarantees by refusing other
+values. The bank and meta data are held at zero, because the release never
+reads them to move a slot. The RTL's own assertions are taken out, so the
+units are proved only against the harness's. A shadow count of the keys at
+each position of the delay line keeps every step of the accounting local. A
+single proof of all the invariants did not close: k-induction was stopped
+unfinished after 4 to 30 minutes in three forms, and PDR still had some of them
+open after 14 minutes. Split in two, the ``pending`` proof takes the accounting as
+assumptions, which is sound because the ``accounting`` proof shows them for
+every reachable state of the same harness. The invariant does not hold for a
+lane, since a lane reset takes the source out with its slots pending and the
+pointer parks one cycle later, so the proof covers the table ports only.
+Besides the two bad inputs in the table, a copy of the intake whose drain
+point ignores ``in_use`` was run once, and the table port's invariant failed
+at step 261.
+
+``overflow_reset``. The harness steps on the global clock. ``core_clk``
+changes every second step, and the lane clock holds each level for one to six
+steps, so its period is anywhere from half a core period to three, at any
+phase. The fast end lets the buffer fill and drop words, which the
+specification's lane clock never does. Every lane reset is held low for at
+least 20 rising edges of ``core_clk`` and 10 of the lane clock, and the first
+reset always is, so that both copies leave it in the same state from any
+power-up state. The mutated copy is made by ``sed`` from ``rtl/`` into
+``build/formal/mutant/``, and the recipe checks that the change took. The
+``word`` output is left out of the miter, because ``overflow_toggle`` does not
+reach it. k-induction (smtbmc) did not close this proof at depth 50 or 90,
+which ended undecided, so PDR is used.
+
+Phase and drift
+---------------
+
+The specification asks for a testbench run with zero early or late results,
+in which each lane clock starts at a random phase and drifts a full period.
+``make phase-drift`` runs ``drift`` at five seeds and writes the record Phase
+and drift runs (``runs/phase_drift.rst``) with
+``scripts/phase_drift_report.py``. The record gives each lane's start phase
+and drift, keys in, results out, and early, late and missing results for
+every seed. The script fails when a run does not end with ``BENCH PASS``, has
+an early, late or missing result, or has a lane that drifted less than one
+period. In the run of 2026-12-25 all five seeds passed, with start phases
+spread over the whole period, every lane drifting 1.27 to 1.28 periods, and
+19,860 to 20,021 keys each with zero early, late or missing results.
+
+Lane buffers of four entries
+----------------------------
+
+The specification accepts an EB_DEPTH of 4 to 8, and the design is built at
+8. ``make depth4`` runs the testbench with ``tb/leq_depth4.sv`` as a second
+top, which sets ``leq_tb.dut.EB_DEPTH`` to 4 by ``defparam`` and stops the run
+if the buffers do not show it. Verilator takes no ``defparam`` across more than
+one level, so these runs are in the simulator alone. The ``workload`` run at
+seed 1 and the ``drift`` runs at seeds 1 to 3 pass, with the full throughput
+(12,000 keys and results in 12,000 cycles), zero early or late results and
+the macro read check on.
+
+The other ten runs were also tried once at EB_DEPTH 4, outside ``make
+depth4``. All pass but ``registers``, which fails its overflow checks: each
+64-edge burst leaves two words counted in neither UNEXP nor OVFL (63 words,
+34 unexpected and 27 dropped). The burst runs the lane clock at 500 ps, far
+above the specification's lane clock. A four-entry buffer fills before the
+core starts to read, so words are dropped on consecutive 500 ps edges and
+``overflow_toggle`` changes twice within one core cycle, which the
+synchronizer cannot see. At the specification's 1.875 ns no buffer overflows,
+so the register's figure is not at stake there, but the ``registers`` run's
+exact count holds only at EB_DEPTH 8.
 
 Either-way windows
 ------------------
@@ -316,3 +514,9 @@ What is not checked
 * Lane clocks other than 1.875 ns, apart from the overflow bursts, and lane
   clocks that stop.
 * Netlists. The runs recorded here are on the RTL alone.
+* The macro read check in the sign-off runs, which build the testbench
+  without the monitor. Mutant 107 therefore still counts as a survivor there.
+* In the proofs, metastability. A synchronizer flop takes the value before or
+  after a change according to the order of the edges, and nothing else.
+* In the ``source_out`` proof, the lanes, whose invariant is different, and the
+  source writers, which the free ``source_take`` stands for.

@@ -2,6 +2,15 @@
 
 `timescale 1ns/1ps
 
+// Macro reads since the last core cycle, filled by the monitor in leq_macro_reads.sv where it is
+// compiled in
+package leq_tb_reads;
+  bit present = 0;
+  int count = 0;
+  logic [6:0] first_row;
+  bit rows_differ = 0;
+endpackage
+
 module leq_tb;
 
   // Specification figures
@@ -19,6 +28,10 @@ module leq_tb;
   localparam int RESET_MIN = 20;
   localparam int COUNTER_MAX = 'hFFFF;
   localparam int SLACK_NONE = 'hFF;
+  // six banks of three macros, and the meta macro
+  localparam int SRAMS = 19;
+  // the macros read at the edge that ends cycle 1 of the release, three edges ahead of the result
+  localparam int READ_AHEAD = 3;
 
   // Margins where the specification leaves a cycle or two open
   localparam int WRITE_GRACE = 6;
@@ -701,6 +714,73 @@ module leq_tb;
     end
   endfunction
 
+  // Result timing as a receiver sees it: a result before its key's cycle is early, after it late
+  int results_out = 0;
+  int results_early = 0;
+  int results_late = 0;
+  logic [23:0] overdue_keys [$];
+
+  function automatic void note_result_timing(logic [23:0] key);
+    foreach (overdue_keys[i]) begin
+      if (overdue_keys[i] === key) begin
+        results_late++;
+        overdue_keys.delete(i);
+        return;
+      end
+    end
+    foreach (in_flight[i]) begin
+      if (slot_key[in_flight[i] % RING] === key) begin
+        results_early++;
+        return;
+      end
+    end
+  endfunction
+
+  function automatic void note_overdue(logic [23:0] key);
+    overdue_keys.push_back(key);
+    if (overdue_keys.size() > 64) void'(overdue_keys.pop_front());
+  endfunction
+
+  // Every SRAM is read once for each released key, at the edge READ_AHEAD before its result,
+  // at the next row of the ring, and never at another edge. A core reset leaves a few edges open.
+  int read_seq = -1;
+  int read_row = 0;
+  int reads_checked = 0;
+  bit reads_required = 0;
+
+  function automatic void check_macro_reads(int cycle);
+    int seq;
+    int fall;
+    if (!leq_tb_reads::present) return;
+    seq = -1;
+    foreach (in_flight[i]) begin
+      int index;
+      index = in_flight[i] % RING;
+      if (slot_result[index] == cycle + READ_AHEAD) seq = in_flight[i];
+      if (slot_result[index] >= cycle + READ_AHEAD) break;
+    end
+    fall = core_fall_ps >= 0 ? edge_floor(core_fall_ps) : -1000;
+    if (cycle >= fall - 1 && cycle <= fall + 8) begin
+      read_seq = -1;
+    end else if (seq < 0 && leq_tb_reads::count != 0) begin
+      mismatch($sformatf("%0d macro reads with no key due for release", leq_tb_reads::count));
+    end else if (seq >= 0 && leq_tb_reads::count != SRAMS) begin
+      mismatch($sformatf("%0d macro reads for key %06x, expected one of each of the %0d SRAMs",
+                         leq_tb_reads::count, slot_key[seq % RING], SRAMS));
+    end else if (leq_tb_reads::rows_differ) begin
+      mismatch($sformatf("macros read different rows for key %06x", slot_key[seq % RING]));
+    end else if (seq >= 0) begin
+      if (read_seq >= 0 && seq == read_seq + 1 && int'(leq_tb_reads::first_row) != (read_row + 1) % SLOTS)
+        mismatch($sformatf("key %06x read from row %0d after row %0d", slot_key[seq % RING],
+                           leq_tb_reads::first_row, read_row));
+      read_seq = seq;
+      read_row = int'(leq_tb_reads::first_row);
+      reads_checked++;
+    end
+    leq_tb_reads::count = 0;
+    leq_tb_reads::rows_differ = 0;
+  endfunction
+
   // Allowed outcomes of one source: bit 0 hit, 1 perr, 2 miss
   function automatic logic [2:0] allowed_outcomes(int index, int source);
     logic [2:0] claimed;
@@ -724,7 +804,9 @@ module leq_tb;
       mismatch($sformatf("testbench: result of key %06x passed unchecked", slot_key[in_flight[0] % RING]));
       void'(in_flight.pop_front());
     end
+    if (res_valid === 1'b1) results_out++;
     if (!expected) begin
+      if (res_valid === 1'b1) note_result_timing(res_key);
       if (res_valid !== 1'b0)
         mismatch($sformatf("result with no key due: res_valid %b key %06x", res_valid, res_key));
       else if (res_key !== '0 || res_data !== '0 || res_hit !== '0 || res_perr !== '0 || res_miss !== '0)
@@ -735,12 +817,16 @@ module leq_tb;
     index = in_flight.pop_front() % RING;
     results_checked++;
     if (res_valid !== 1'b1) begin
+      note_overdue(slot_key[index]);
       mismatch($sformatf("no result for key %06x accepted at edge %0d (L %0d)", slot_key[index],
                          slot_accept[index], slot_latency[index]));
       return;
     end
-    if (res_key !== slot_key[index])
+    if (res_key !== slot_key[index]) begin
+      note_overdue(slot_key[index]);
+      note_result_timing(res_key);
       mismatch($sformatf("res_key %h, expected %06x", res_key, slot_key[index]));
+    end
     data = '0;
     found = 0;
     for (int s = 0; s < SOURCES; s++) begin
@@ -1270,6 +1356,24 @@ module leq_tb;
     end
   end
 
+  // Lane clock phase and drift as seen at the pins, from the edges outside bursts
+  longint lane_first_ps [LANES];
+  longint lane_last_ps [LANES];
+  int lane_edges [LANES];
+  int lane_burst_edges [LANES];
+
+  for (genvar n = 0; n < LANES; n++) begin : g_lane_edges
+    always @(posedge rclk[n]) begin
+      if (burst_edges[n] > 0) begin
+        lane_burst_edges[n]++;
+      end else begin
+        if (lane_edges[n] == 0) lane_first_ps[n] = now_ps();
+        lane_last_ps[n] = now_ps();
+        lane_edges[n]++;
+      end
+    end
+  end
+
   // ---------------------------------------------------------------------
   // Core cycle: check cycle k, then drive edge k+1
 
@@ -1315,6 +1419,7 @@ module leq_tb;
       core_clear_at = -1;
     end
 
+    check_macro_reads(cycle);
     release_slots(cycle);
     arrivals(cycle);
     check_result(cycle);
@@ -2991,17 +3096,41 @@ module leq_tb;
   end
 
   function automatic void finish_run();
-    real drift;
-    drift = 0.0;
+    real nominal;
+    real least;
+    bit measured;
+    nominal = 2.0 * real'(period_fs) / 1000.0;
+    least = 0.0;
+    measured = 0;
+
+    // report each lane's start phase against the cfg_clk edges and its drift in lane periods
     for (int n = 0; n < LANES; n++) begin
-      real shift;
-      shift = (lane_period_ps[n] - 2.0 * real'(period_fs) / 1000.0) * real'(core_edge) / 2.0;
-      shift = shift < 0 ? -shift : shift;
-      shift = shift / lane_period_ps[n];
-      if (n == 0 || shift < drift) drift = shift;
+      longint offset;
+      real drift;
+      offset = (lane_first_ps[n] - core_origin_ps) % longint'(nominal);
+      if (offset < 0) offset += longint'(nominal);
+      if (lane_burst_edges[n] > 0 || lane_edges[n] < 2) begin
+        $display("%s: lane %0d starts at phase %0d ps (%0.3f of a period), %0d edges, %0d in bursts, drift not measured",
+                 test_name, n, offset, real'(offset) / nominal, lane_edges[n], lane_burst_edges[n]);
+        continue;
+      end
+      drift = (real'(lane_last_ps[n] - lane_first_ps[n]) - real'(lane_edges[n] - 1) * nominal) / nominal;
+      $display("%s: lane %0d starts at phase %0d ps (%0.3f of a period), drifts %0.3f periods over %0d edges",
+               test_name, n, offset, real'(offset) / nominal, drift, lane_edges[n]);
+      drift = drift < 0 ? -drift : drift;
+      if (!measured || drift < least) least = drift;
+      measured = 1;
     end
-    $display("[%0t] %s: %0d keys accepted, %0d results checked, least lane drift %0.2f periods, %0d mismatches",
-             $realtime, test_name, keys_accepted, results_checked, drift, mismatches);
+    $display("%s: seed %0d, %0d keys in, %0d results out, %0d early, %0d late, %0d missing",
+             test_name, seed, keys_accepted, results_out, results_early, results_late, overdue_keys.size());
+    if (leq_tb_reads::present) $display("%s: macro reads checked at %0d releases", test_name, reads_checked);
+    else if (reads_required) mismatch("+macro_reads given, but the macro read monitor is not compiled in");
+    if (measured)
+      $display("[%0t] %s: %0d keys accepted, %0d results checked, least lane drift %0.2f periods, %0d mismatches",
+               $realtime, test_name, keys_accepted, results_checked, least, mismatches);
+    else
+      $display("[%0t] %s: %0d keys accepted, %0d results checked, every lane ran bursts, %0d mismatches",
+               $realtime, test_name, keys_accepted, results_checked, mismatches);
     $display("%s: source results %0d hit, %0d parity error, %0d missing; lane words in the window %0d hit, %0d late",
              test_name, outcome_count[0], outcome_count[1], outcome_count[2], window_hits, window_misses);
     $display("%s: %0d lane words at the deadline (closest %0d ps before it), %0d at the late point (closest %0d ps after it)",
@@ -3016,6 +3145,7 @@ module leq_tb;
     real run_ns;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     trace = $test$plusargs("trace");
+    reads_required = $test$plusargs("macro_reads");
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.9375;
     period_fs = longint'(period_ns * 1.0e6);
