@@ -5,8 +5,9 @@ The plan was reviewed before design work began, by reviewers who had no part
 in it and who read only the requirements and the plan. Each fault below was
 shown with a failing case. The table gives the fix that the design carries
 and the test or run that covers it. Rows R1 to R11 come from the first review
-of the plan, rows S1 to S5 from a second one, and rows P1 onwards from the
-project's own work.
+of the plan, rows S1 to S5 from a second one, rows P1 onwards from the
+project's own work, and rows C1 to C7 from a review of the layout of run L13
+and its records.
 
 .. list-table::
    :header-rows: 1
@@ -179,9 +180,13 @@ project's own work.
        crossing takes more than about 400 ps, and the constraints allow
        600 ps.
      - medium
-     - EB_DEPTH is 8. A depth of 4 would need a 350 ps bound on the Gray bits.
-     - not covered by a committed test; seen in a unit simulation of the lane
-       receiver at depths 4 to 8
+     - EB_DEPTH is 8. The constraints state the pointer bound from EB_DEPTH
+       (the plan, section Clocks): 350 ps at a depth of 4 and the
+       specification's 600 ps from a depth of 5.
+     - ``make depth4`` (in CI): the ``workload`` run and three ``drift`` runs
+       at EB_DEPTH 4 on the RTL, all passing; the ``registers`` run's exact
+       overflow count holds only at EB_DEPTH 8 (verification document,
+       section Lane buffers of four entries)
    * - P7
      - The Murphi models showed three rules that the first specification did
        not state: allocation must clear a slot's filled state, the pointer
@@ -192,3 +197,84 @@ project's own work.
        the same cycle, and the specification states that a wait is never cut
        short.
      - testbench run ``protocol``; Murphi cases 3, 4 and 5
+   * - C1
+     - The own SRAM power check held each SRAM's workload power to 4 mW. A
+       lane is named by at most every second key, so a lane SRAM draws about
+       3.5 mW in any legal workload, and the check could never pass.
+     - medium
+     - The check holds each of the 19 SRAMs' workload power plus the power
+       that the drop analysis adds (``[power] macro_mw``) to at least 4 mW,
+       and prints both figures for each SRAM.
+     - own check ``own-cells`` (lowest SRAM 3.541 + 0.500 = 4.041 mW in run
+       L16); it fails on ``tests/cases/own/sram_power_low.tsv``
+   * - C2
+     - The floorplan derived the die from the netlist's area on every run, so
+       the outline moved between runs (189.2 x 119.9 um in L11, 189.5 x
+       120.4 um in L13), after chip integration had reserved it.
+     - medium
+     - The die (189.54 x 120.42 um) and core (185.22 x 116.10 um at 2.16,
+       2.16) are constants of the floorplan step, which prints the
+       utilization that the netlist gives in them. The floorplan check holds
+       the die, the core and the utilization.
+     - ``make check-floorplan``; sign-off goal ``die_area_um2``
+   * - C3
+     - The Gray spread depended on placement. Lane 1's write pointer spread
+       130.5 ps of the 150 ps allowed in L13: its synchronizer followed its
+       core-side loads, and bit 0 crossed through a slew buffer and a
+       rebuffer on a long wire while the other bits went through one
+       inverter. The report also counted from the launch flop's clock pin,
+       which hides the launch clock's skew.
+     - high
+     - Each of the eight pointer buses has an exclusive fence with its
+       pointer flops, both synchronizer stages and the inverters between
+       them, made where timing-driven placement put the bus. The layout
+       constraints bound each bit at 180 ps, so repair shortens any bit that
+       drifts. The report counts from the launch clock's port, adds the
+       capture clock spread, and covers the eight buses at SS and FF.
+     - own check ``own-gray`` (worst spread 4.8 ps, worst bit 107.0 ps from
+       its launch pin, in run L16); it fails on
+       ``tests/cases/own/gray_bit_moved.txt``
+   * - C4
+     - The lane buffer entries spilled outside the south lane band, which was
+       too small for the lanes' flops, so the floorplan did not match the
+       plan.
+     - medium
+     - The bands are sized from the logic that they hold, with every flop at
+       its scan twin's area. The lane band grew from 15.12 to 19.44 um, and
+       the macro placer's halo is the plan's 1.08 um. A picture of the placed
+       cells coloured by unit is kept with the run records. The lane trees
+       went from 160.8 to 199.6 ps (L14) to 155.9 to 193.3 ps at SS, and the
+       Gray spread stayed under 5 ps.
+     - ``make units`` (lanes keep 51 to 66% of their area in the lane band
+       in run L16, against 36 to 52% before); own checks ``own-clocks`` and
+       ``own-gray``
+   * - C5
+     - Three surviving mutants (29, 95, 107) were argued equivalent from the
+       RTL, not shown. Mutant 107 (a bank's read enable stuck at 1) reads the
+       macros every cycle, a real power defect.
+     - medium
+     - See the verification document, section Surviving mutants, for what
+       was run for each.
+     - 107: the macro read monitor of ``make bench`` catches it, and
+       ``bench-selftest`` repeats the failure; 95: proved equal by
+       k-induction (``make formal``, proof ``source_out``); 29: proved equal
+       by a miter under resets of the minimum length (proof
+       ``overflow_reset``). Each proof fails on its bad input
+       (``formal-selftest``). The sign-off bench runs without the monitor and
+       takes no proof, so sign-off still lists the three as survivors.
+   * - C6
+     - No worst paths were on record for the final layout.
+     - low
+     - ``make paths`` reports the worst setup path at SS and the worst hold
+       path at FF of every timing group in both modes, and the run records
+       keep the excerpts with a line on what limits each group.
+     - ``make paths`` on run L16; it fails on
+       ``tests/cases/own/table_paths_false.sdc``
+   * - C7
+     - Run L13 was assembled from separate steps in a clone without the
+       specification's limits beside it, so the limits were not compared, and
+       the own SRAM power check failed.
+     - high
+     - One ``make signoff`` from a clean checkout, with the limits beside it,
+       runs every stage, the sign-off command and every own check.
+     - run L16

@@ -157,6 +157,16 @@ Gray pointer bits are bounded at 600 ps each with a spread of at most 150 ps
 at the first synchronizer, and the buffer data is bounded at 900 ps from the
 entry flops to the core read flop, qualified by the synchronized pointer.
 
+The pointer bound follows from the buffer depth. A word written at a lane edge
+frees its entry for the write side after two crossings of at most B each, a
+wait of up to one core period for a core edge, two more core periods for the
+second stage and the read, and two lane periods for the write side's stages.
+The write side needs the entry again EB_DEPTH lane periods after it wrote it,
+so 2B must be at most (EB_DEPTH - 2) x 1.875 ns - 3 x 0.9375 ns, less the
+clocks' setup uncertainty. That allows 384 ps at a depth of 4 and more than
+600 ps from a depth of 5, so the constraints bound the pointers at 350 ps at a
+depth of 4 and at the specification's 600 ps above it.
+
 The two modes are ``func`` and ``shift``. In ``shift`` one clock,
 ``scan_clk``, is defined on all six clock pins, ``scan_en`` is 1, and every
 clock gate is open through its test-enable pin.
@@ -180,26 +190,59 @@ count.
 Floorplan
 ---------
 
-The floorplan is computed by ``flow/floorplan.py`` from the synthesized
-netlist, so it follows the logic as it grows.
+The outline was derived once, from the netlist at the RTL freeze, and is
+reserved by chip integration. ``flow/floorplan.py`` holds it as constants and
+places the macro rows and pins in it from the synthesized netlist.
+
+Outline
+~~~~~~~
+
+The core was sized so that the placed cell area, scan flops included, plus
+the 5,337 um2 of the 19 macros fills 54% of it. The synthesis at the freeze
+gave 4,592 um2 of logic and 10,136 flops. Swapping every flop for its scan
+twin adds 739 um2, and placement, the trees and repair add about 15%, so the
+placed estimate is 6,130 um2. The core is then (6,130 + 5,337) / 0.54 =
+21,235 um2, at 1.6:1 about 185.2 x 116.1 um once its edges are snapped to the
+row and track grids. The frozen outline is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Size
+   * - die
+     - 189.54 x 120.42 um (22,824 um2)
+   * - core
+     - 185.22 x 116.10 um (21,504 um2), at 2.16, 2.16 um
+   * - core margin
+     - 2.16 um on every side
+
+The floorplan step prints the utilization that the netlist gives in this
+outline, and the floorplan check holds the placed design to 49 to 59%.
 
 Size
 ~~~~
 
-The core is sized so that the placed cell area, scan flops included, plus the
-5,337 um2 of the 19 macros fills 54% of it. The first synthesis of the whole
-design gave 4,592 um2 of logic and 10,136 flops. Swapping every flop for its
-scan twin adds 739 um2, and placement, the trees and repair add about 15%,
-so the placed estimate is 6,130 um2. The core is then (6,130 + 5,337) / 0.54 =
-21,235 um2, at 1.6:1 about 185.2 x 116.1 um (21,504 um2) once its edges are
-snapped to the row and track grids. A margin of 2.16 um on every side gives a
-die of 189.5 x 120.4 um (22,824 um2). After the layout the cells, taps and
-macros fill 53.4% of the core.
+The plan counted about 50,000 placed cells with EB_DEPTH at 8, of which about
+1,400 cells an entry. The design gives fewer. A synthesis at EB_DEPTH 4 has
+24,078 cells against 27,055 at 8, so one entry (144 flops in each of the four
+lanes, its clock gate and its share of the read multiplexer) costs about 744
+cells at synthesis, half the planned figure. Placement adds the lane hold
+chains, the macro and shift-mode hold cells, repair buffers and the trees,
+about 30%. At the maximum EB_DEPTH of 8 the block has about 35,000 placed
+cells, some 30% under the estimate. No logic was added to reach the estimate.
 
 Bands
 ~~~~~
 
-From south to north the core holds four bands:
+From south to north the core holds five bands. Each logic band is sized from
+the logic that it holds: every flop counts at its scan twin's area, the sum
+grows by the 15% that placement adds, and the band is filled to 62%. The
+middle band takes what is left. The lane band's 19.44 um comes from the lanes'
+1,975 um2. The north band needs less than its least height of 13 um, which
+keeps the table macro row at 71.28 um. One row step higher, the east-most
+table macro lies further from its nearest VDD feed, and its static drop rose
+from 2.72% to 2.95%.
 
 .. list-table::
    :header-rows: 1
@@ -208,29 +251,55 @@ From south to north the core holds four bands:
      - y (um)
      - Contents
    * - lanes
-     - 2.2 to 17.3
-     - each lane's buffer, synchronizers and core read flop above its quarter
+     - 2.16 to 21.60
+     - each lane's capture, buffer entries and write pointer above its quarter
        of the south edge
    * - lane banks
-     - 17.3 to 50.9
+     - 21.60 to 55.20
      - the twelve lane macros in one row, each source's three above its own
-       lane, in mirrored pairs (pin edges facing one 14 um channel that holds
-       the write registers, read capture flops and parity trees)
+       lane, in mirrored pairs; the pin edges of a pair face one 14 um channel
+       that holds the lane's read side (read multiplexer and core read flop),
+       the write registers, read capture flops and parity trees
+   * - middle
+     - 55.20 to 71.28
+     - the Gray pointer fences, the release's hit gating and pairwise OR, and
+       the rest of the lanes' read side
    * - table and meta
-     - 71.3 to 104.9
+     - 71.28 to 104.88
      - the six table macros at the east end near the table pins, the meta
-       macro at the middle, and the slot state and registers at the west end
-       near the AXI4-Lite pins
+       macro at the middle, and the slot state, intake and registers at the
+       west end near the AXI4-Lite pins
    * - north
-     - 104.9 to 118.3
-     - the intake flops, the final merge and the result registers under their
-       pins, with ``core_clk`` entering at the middle of the north edge
+     - 104.88 to 118.26
+     - the final merge and the result registers under their pins, with
+       ``core_clk`` entering at the middle of the north edge
+
+A picture of the placed cells coloured by unit (``make units``) is kept with
+the run records, with each unit's area by band. In the layout of run L14 the
+lanes keep 51 to 68% of their area in the lane band. The rest is each lane's
+read side, which sits in the channel of its own macros, where the source
+writer takes the word. Until run L13 the band counted the flops at their plain
+area and held only 36 to 52% of the lanes, and the entries spilled into the
+channels and the middle band.
 
 Each macro row starts on a multiple of 2.16 um, the least common multiple of
 the row height and the M4 track pitch, so the macros' M4 pins lie on tracks.
 Each macro is moved by whole sites until no M5 track crosses its pin stubs,
 since the router otherwise drops a via onto them beside the macro's M4
-supply pins. Macros keep a halo of 1.08 um.
+supply pins. Macros keep a halo of 1.08 um, and the macro placer's halo is
+set to the same, since at its default of 10 um it blocks the channels.
+
+Gray pointer fences
+~~~~~~~~~~~~~~~~~~~
+
+Each of the eight Gray pointer buses (a write and a read pointer for each
+lane) has an exclusive fence that holds its four pointer flops, both stages
+of its synchronizer and the inverters between them. The fence is sized for
+45% fill and made where timing-driven global placement put the bus. The
+layout constraints bound each pointer bit at 180 ps from its launch pin, so
+that timing repair shortens any bit that would widen the bus's spread. Without
+them the synchronizer followed its core-side loads, and in run L13 one bit
+crossed 130 ps after the others through a slew buffer on a long wire.
 
 Pins
 ~~~~

@@ -186,6 +186,30 @@ runs with.
      - 0
      - 6,030 cells (sign-off)
      - 35,257
+   * - L14
+     - each Gray pointer bus fenced with its synchronizer after the first
+       placement, and bound at 180 ps in layout; Gray report counted from
+       the clock port
+     - GDS, ECO
+     - +71.9 at placement
+     - 0
+     - 
+     - 
+     - 0
+     - 
+     - 
+   * - L15
+     - lane band sized with the scan twins' area (19.44 um), macro placer halo
+       1.08 um, Gray fences made after timing-driven placement, pointer bound
+       stated from EB_DEPTH; whole sign-off in the working tree
+     - GDS, ECO, views, sign-off PASS
+     - +87.6 at placement, +71.4 (sign-off)
+     - 0
+     - +6.9 (sign-off, shift at FF)
+     - 1
+     - 0
+     - 6,019 cells (sign-off)
+     - 27,036 synthesis, 35,376 placed
 
 Records
 -------
