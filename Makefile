@@ -193,13 +193,15 @@ $(FLOW_DIR)/units.png: $(ECO_RESULTS)/6_final.gds flow/unit_picture.py
 		--out $@ --summary $(FLOW_DIR)/units.txt
 
 # Sign-off from a clean build: every stage to GDS, the sign-off command, then the project's own checks
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the main figures.
 SIGNOFF_OUT := build/signoff/$(TOP)
+SIGNOFF_FLAGS ?=
 
 signoff:
 	$(MAKE) clean
 	$(MAKE) views picture units
 	status=0; \
-	signoff run signoff/$(TOP).toml || status=1; \
+	signoff run signoff/$(TOP).toml $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -q own-checks > /dev/null 2>&1; \
 	if [ $$? -ne 2 ]; then $(MAKE) -k own-checks || status=1; \
 	else echo "signoff: no own-checks target"; status=1; fi; \
