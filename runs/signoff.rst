@@ -1,68 +1,104 @@
 Final sign-off
 ==============
 
-Run L11 rebuilt the block from a clean tree with ``make signoff``: synthesis,
-floorplan and placement in about a minute, the clock trees in 44 s, global
-and detailed routing in 21 s, the final report and GDS in 12 s, the ECO in
-11 s, the views in 2 minutes, the sign-off command in 21.5 minutes and the
-project's own checks in 3 minutes. Its only failing check was ``record``,
-since ``runs/signoff.csv`` did not exist yet. Run again with ``--record`` on
-the same layout, it gave SIGNOFF PASS.
+Run L16 is the layout that the project signs off. It was built from a clean
+checkout of commit 97d547c, with an empty build folder and the
+specification's limits beside the checkout, by one command::
 
-Run L13 (see ``parity_synthesis.rst``) is the layout that the project now
-signs off. It was built in a fresh clone of the repository: ``make place``,
-then ``make views picture`` after the change to the tree script, then
-``signoff run signoff/leq.toml --record`` and ``make -k own-checks``. The
-sign-off command gave SIGNOFF PASS with 27 checks passed
-(``signoff_L13.txt``). The clone had no specification lock beside it, so
-``lock`` was not applicable there; it passes in the project's own checkout.
-``signoff.csv`` holds the figures that run wrote.
+    make signoff SIGNOFF_FLAGS=--record
+
+That ran synthesis, the floorplan, scan insertion, placement, the clock
+trees, routing, the ECO, the GDS, the hand-off views and the pictures, then
+the sign-off command with ``--record``, the project's own checks
+(``own-clocks``, ``own-gray``, ``own-cells``, ``own-scan``, ``own-reset``)
+and the read-back of the views (``views-check``). It took 21 minutes 23 s on
+8 threads and ended with exit status 0. The sign-off command gave SIGNOFF
+PASS with 28 checks passed and ``lock`` compared (``signoff_L16.txt``), and
+every own check and the read-back passed. ``signoff.csv`` holds the figures
+that the run wrote. The release run on the same layout is recorded in
+``release.rst``.
+
+A second build of the same sources in the project's working tree (run L15's
+folder, rebuilt after the table row change) gave the same Gray, clock and
+placement reports line for line, so the flow repeats exactly at a fixed
+thread count.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - L11
      - L13
+     - L16
    * - setup WNS, func, SS / TT / FF
-     - +71.5 / +152.0 / +190.3 ps
      - +78.4 / +161.0 / +195.1 ps
+     - +63.0 / +164.6 / +198.0 ps
    * - hold WNS, func, SS / TT / FF
-     - +30.9 / +19.0 / +9.6 ps
      - +27.9 / +15.7 / +7.2 ps
-   * - setup WNS, shift, SS
-     - +6.14 ns
-     - +6.31 ns
-   * - clock latency and skew (sign-off)
-     - 233 ps, 56 ps
-     - 223 ps, 57 ps
-   * - insertion, SS (``clock_report.txt``)
-     - 188 to 232 ps
+     - +26.8 / +16.7 / +9.3 ps
+   * - setup and hold WNS, shift, SS / FF
+     - +6.31 ns / +7.2 ps
+     - +6.29 ns / +3.0 ps
+   * - insertion at SS (``clock_report.txt``)
      - 170 to 223 ps
+     - 156 to 232 ps
+   * - skew per domain at SS and FF (``clock_report.txt``)
+     - at most 12 ps
+     - at most 16.9 ps (``core_clk`` at FF)
    * - Gray spread and worst bit, SS (``gray_bus_report.txt``)
-     - 57 ps, 214 ps
-     - 130.5 ps, 287.6 ps
+     - 130.5 ps, 287.6 ps from the launch pin
+     - 4.8 ps, 107.0 ps from the launch pin
    * - buffer data to the core read flop, SS
-     - 307 ps
      - 288 ps
-   * - power, workload at TT, with the 9.5 mW added to the SRAMs
-     - 109.8 mW
+     - 279.6 ps
+   * - power, workload at TT, with 0.5 mW added to each SRAM
      - 109.0 mW
-   * - static IR drop
-     - 2.52%
-     - 2.70% (18.9 mV)
+     - 108.8 mW
+   * - static IR drop, VDD / VSS
+     - 2.70%
+     - 2.72% (19.0 mV) / 2.67%
+   * - lowest SRAM power carried by the drop analysis (``own-cells``)
+     - 4.04 mW
+     - 4.041 mW (3.541 mW workload + 0.5 mW)
    * - router violations, DRC, LVS
      - 0, pass, pass
      - 0, pass, pass
    * - cells at synthesis, placed cells, utilization
-     - 26,748, 35,223, 53.7%
      - 27,036, 35,257, 53.4%
-   * - die
-     - 189.2 x 119.9 um (22,683 um2)
-     - 189.5 x 120.4 um (22,824 um2)
-   * - core
-     - 184.9 x 115.6 um
-     - 185.2 x 116.1 um
+     - 27,036, 35,650, 53.5%
+   * - die and core (frozen)
+     - 189.54 x 120.42 um, 185.22 x 116.10 um
+     - the same
+
+Figures near their limits
+-------------------------
+
+Three figures end within 10% of their limits. Each is listed with what moves
+it and what would be tried next.
+
+* Static drop, 2.72% of the 3% allowed on VDD. The worst point is the
+  east-most table macro (``g_source[5]`` slice 2, at 183.2, 88.2 um), which
+  lies furthest from the VDD feed points at x = 168.76 um. The drop rises
+  with that macro's distance from the feed rows (2.95% with the table row one
+  step higher, run L15), with the power added to each SRAM, and with the
+  feed points that the chip's bumps give. A feed on the east-most VDD strap
+  (x = 179.56 um) or a denser M8 over the north-east corner would be tried
+  next.
+* Hold in shift mode at FF, +3.0 ps, from ``req_key[15]`` to
+  ``u_intake.key[15]``. Shift mode launches every input at 0 ps from the mean
+  register arrival, and the layout constraints pad the north inputs' hold by
+  35 ps to cover it. A larger pad costs setup on the north inputs (+87.6 ps
+  in ``worst_paths.rst``). An ECO with one more delay cell on the few north
+  inputs under 10 ps would be tried next.
+* Hold in the func mode at FF, +9.3 ps, on a scan-chain hop from
+  ``g_source[0].u_writer.write_data[56]`` to the lane read flop's scan
+  input. The flow repairs hold to a 10 ps margin, which sets it.
+
+The sign-off command's ``clock_skew_ns`` figure is 79.1 ps (57 ps in L13).
+The specification's limits bound no such figure, and the command's help does
+not define it. It lies close to the spread between the earliest lane register
+(156 ps) and the latest ``core_clk`` register (232 ps), so it is read as a
+figure across domains. The specification's 80 ps bound on skew in each domain
+is held by the own check, at most 16.9 ps.
 
 What these figures leave out, as the command's notes say:
 
@@ -70,12 +106,16 @@ What these figures leave out, as the command's notes say:
   an estimate, derated by 10%.
 * ASAP7 has no LVS deck: the GDS's metal and vias were traced to the cells'
   pins, and no device was extracted.
-* The DRC deck ran on 50 of the die's 247 windows, and 40,615 markers in 16
+* The DRC deck ran on 50 of the die's 247 windows, and 40,908 markers in
   rules that stock blocks also break were not judged.
 * One set of RC rules serves both the slow and the fast corner.
+* Power and IR drop are estimates for the macros, whose power is what their
+  Liberty and the added 0.5 mW state.
 
-The lane SRAMs draw 3.54 to 3.62 mW in the workload, under the 4 mW that
-design review R10 asked for, so the project's ``own-cells`` check fails and
-stands in ``signoff/pending``. The project's other checks (clock trees, Gray
-buses, scan shift through all eight chains, and the four-state reset check on
-the RTL and the netlist) pass on L13.
+Earlier sign-offs
+-----------------
+
+Run L11 was the first clean ``make signoff``. Run L13 was signed off from
+separate steps in a clone without the specification's limits beside it, so
+``lock`` was not compared, and the own SRAM power check failed on the
+workload figure alone (design review C1 and C7).

@@ -1,0 +1,44 @@
+Release run
+===========
+
+Release 1.0 is commit 97d547c. After ``make signoff SIGNOFF_FLAGS=--record``
+(run L16, see the final sign-off record) had built and signed off the layout
+in a clean checkout of that commit, with the specification's limits beside
+it, the release bars were run on the same layout and build folder::
+
+    signoff run signoff/leq.toml --release --out build/signoff/release
+
+It took about 12 minutes and gave SIGNOFF PASS with 29 checks passed, the
+release flag set in its report and nothing left unrun (``release_L16.txt``).
+Against the run that had just written ``signoff.csv``, ``record`` compared all
+16 main figures and passed. ``signoff/pending`` was empty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Result
+   * - sign-off command, ``--release``
+     - SIGNOFF PASS, 29 passed; not applicable: frozen, antenna, rebuilt,
+       levels, faults
+   * - ``lock``
+     - compared, 2 of 2 items passed
+   * - ``record``
+     - 16 of 16 figures within 2% of ``signoff.csv``
+   * - own checks on the same layout (in ``make signoff``)
+     - ``own-clocks``, ``own-gray``, ``own-cells``, ``own-scan`` and
+       ``own-reset`` pass
+   * - views read back (in ``make signoff``)
+     - ``views-check`` passes
+   * - worst paths (``make paths``, after the release run)
+     - a path in every group in both modes (``worst_paths.rst``)
+   * - drift runs with random lane phases (``make phase-drift``)
+     - 5 of 5 seeds with zero early, late or missing results; the report
+       came out identical to the committed ``phase_drift.rst``
+
+The hand-over reports of the release are the Gray bus report
+(``gray_bus_report.txt``, all eight pointer buses at SS and FF, counted from
+the launch clock's port, and each lane's buffer data), the drift report
+(``phase_drift.rst``) and the views read-back (``views.rst``), all from this
+run's checkout. What the release leaves open is listed in Release 1.0,
+section Open items.
