@@ -185,8 +185,8 @@ and its records.
        specification's 600 ps from a depth of 5.
      - ``make depth4`` (in CI): the ``workload`` run and three ``drift`` runs
        at EB_DEPTH 4 on the RTL, all passing; the ``registers`` run's exact
-       overflow count holds only at EB_DEPTH 8 (verification document,
-       section Lane buffers of four entries)
+       overflow count holds only at EB_DEPTH 8 (Verification of the latency
+       equalizer, section Lane buffers of four entries)
    * - P7
      - The Murphi models showed three rules that the first specification did
        not state: allocation must clear a slot's filled state, the pointer
@@ -253,8 +253,8 @@ and its records.
        RTL, not shown. Mutant 107 (a bank's read enable stuck at 1) reads the
        macros every cycle, a real power defect.
      - medium
-     - See the verification document, section Surviving mutants, for what
-       was run for each.
+     - See Verification of the latency equalizer, section Surviving
+       mutants, for what was run for each.
      - 107: the macro read monitor of ``make bench`` catches it, and
        ``bench-selftest`` repeats the failure; 95: proved equal by
        k-induction (``make formal``, proof ``source_out``); 29: proved equal

@@ -1,88 +1,378 @@
 Integration notes
 =================
 
-These notes are for the chip team that places two copies of ``leq``, one per
-search pipeline. The ports and registers are specified in the interface
-document. This page covers what the chip must provide and what the hand-off
-views contain.
+The latency equalizer ``leq`` is a flat ASAP7 block with 19 SRAM macros,
+placed twice on the chip, once per search pipeline. These notes tell you what
+the chip must give each copy and how to use its hand-off views. What the
+ports and registers do is specified in Interface of the latency equalizer.
 
-Hand-off views
---------------
+Outline
+-------
 
-``make views`` writes the views of the final layout under ``build/flow/views``:
+The outline was frozen at RTL freeze and the layout keeps it.
 
 .. list-table::
    :header-rows: 1
 
-   * - View
-     - Use
-   * - GDS
-     - the block's layout, with the 19 ``fakeregfile_128x64`` macros left as
-       empty cells, to be merged with the memory views
-   * - LEF
-     - abstract for placement at the top
-   * - Liberty, one file for each of SS, TT and FF
-     - timing views of the block's ports, written from constraints without a
-       driving cell so that the top's own drivers are not counted twice
-   * - netlist
-     - the final Verilog netlist, scan chains included
-   * - SPEF
-     - the block's parasitics at each corner
-   * - SDC
-     - ``constraints/func.sdc`` and ``constraints/shift.sdc``, the two modes
+   * - Item
+     - Value
+   * - die
+     - 189.54 x 120.42 um, origin at the lower left corner
+   * - core
+     - 185.22 x 116.10 um, lower left corner at (2.16, 2.16)
+   * - signal routing inside
+     - M1 to M7
+   * - power mesh
+     - M7, M8 and M9, with the supply pins on the M9 straps
+
+The abstract has obstructions on every metal from M1 to M9, so you should
+route no top-level signal across the block.
+
+Pins
+----
+
+Every signal pin is a 0.024 um wide shape that reaches 0.084 um into the
+block from the die edge. North and south pins are on M5, which runs
+vertically, and east and west pins on M4, which runs horizontally. Within a
+stretch the pins follow the order in the table, west to east on the north and
+south edges and south to north on the east and west edges. A bus runs from
+bit 0 upward.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Stretch (um)
+     - Pins
+     - Order
+   * - north
+     - M5
+     - 4.16 to 185.38
+     - 205
+     - ``req_valid``, ``req_ready``, ``req_key``, ``req_mask``, ``res_valid``,
+       ``res_key``, ``res_hit``, ``res_perr``, ``res_miss``, ``res_data``,
+       with ``core_clk`` (at 93.90) and ``core_rst_n`` at the middle
+   * - south
+     - M5
+     - 3.16 to 47.47
+     - 147
+     - ``qdr_rdata0``, with ``qdr_rvalid0``, ``qdr_rclk0`` (at 25.31) and
+       ``qdr_rst_n0`` at the middle
+   * - south
+     - M5
+     - 49.47 to 93.77
+     - 147
+     - the same for lane ``qdr_*1``, ``qdr_rclk1`` at 71.63
+   * - south
+     - M5
+     - 95.77 to 140.08
+     - 147
+     - the same for lane ``rld_*0``, ``rld_rclk0`` at 117.90
+   * - south
+     - M5
+     - 142.08 to 186.38
+     - 147
+     - the same for lane ``rld_*1``, ``rld_rclk1`` at 164.22
+   * - east
+     - M4
+     - 21.60 to 116.26
+     - 290
+     - ``tbl_valid0``, ``tbl_data0``, ``tbl_valid1``, ``tbl_data1``
+   * - west
+     - M4
+     - 54.48 to 116.26
+     - 100
+     - the AXI4-Lite channels AW, W, B, AR and R, with ``cfg_clk`` (at 85.07)
+       and ``cfg_rst_n`` at the middle
+   * - west
+     - M4
+     - 4.16 to 38.40
+     - 17
+     - ``scan_en``, ``scan_in``, ``scan_out``
+
+Place each copy so that its south edge faces the PHY row, its north edge the
+search core and its east edge the table memories.
 
 Clocks
 ------
 
-``core_clk`` and ``cfg_clk`` must come from one clock generator with their
-rising edges aligned: ``cfg_clk`` is ``core_clk`` divided by two, and the
-block times the paths between them as synchronous paths. The tree of
-``cfg_clk`` inside the block is balanced to that of ``core_clk``, so the top
-must deliver both to the pins with the same insertion delay.
+The block has six clock pins. The last column gives how long after the clock
+pin each clock reaches the block's registers on average, which the port
+budgets count from.
 
-Each lane clock comes from its PHY with the lane's data. The data must change
-between 0.15 and 0.90 ns after the rising edge of the lane clock at the
-block's pins, and the lane clock may drift against ``core_clk`` without
-bound. Each lane clock is treated as asynchronous to every other clock.
+.. list-table::
+   :header-rows: 1
 
-In shift mode the tester drives one 100 MHz clock on all six clock pins and
-holds every reset pin high.
+   * - Clock
+     - Period
+     - Relation
+     - Mean arrival at the registers, SS
+   * - ``core_clk``
+     - 937.5 ps
+     - from the chip PLL
+     - 230.3 ps
+   * - ``cfg_clk``
+     - 1.875 ns
+     - ``core_clk`` divided by two, rising edges aligned at the pins
+     - 234.2 ps
+   * - ``qdr_rclk0``, ``qdr_rclk1``, ``rld_rclk0``, ``rld_rclk1``
+     - 1.875 ns
+     - forwarded by each PHY, asynchronous to every other clock
+     - 162.0 to 187.2 ps
+
+``cfg_clk`` and ``core_clk`` are timed together as synchronous clocks, so you
+must deliver both from one clock generator with their rising edges aligned
+at the block's pins. Inside the block their mean arrivals at the registers
+lie 3.9 ps apart at SS.
+
+Each lane's data must change between 0.15 and 0.90 ns after the rising edge
+of its lane clock at the block's pins. The lane clock may drift against
+``core_clk`` without bound.
+
+In shift mode the tester drives one 100 MHz clock on all six clock pins.
 
 Resets
 ------
 
-Every reset pin is active low and may be asserted at any time. It must be held
+Every reset pin is active low, may be asserted at any time, and must be held
 low for at least 20 ``core_clk`` cycles (18.75 ns) with every clock running.
-The AXI4-Lite master must be reset with ``cfg_rst_n``.
+That is 10 cycles of the 1.875 ns clocks, enough for each synchronizer, its
+two following flops and the lane clock gate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Domain
+     - Least length
+     - After it ends
+   * - ``core_rst_n``
+     - ``core_clk``, and the write side of every lane buffer
+     - 20 core cycles
+     - ``req_ready`` stays low for 256 core cycles
+   * - ``cfg_rst_n``
+     - ``cfg_clk``
+     - 20 core cycles
+     - the first AXI4-Lite transfer is accepted two ``cfg_clk`` cycles after
+       the synchronizer releases
+   * - ``qdr_rst_n0``, ``qdr_rst_n1``, ``rld_rst_n0``, ``rld_rst_n1``
+     - that lane's clock
+     - 20 core cycles
+     - the lane stays out until the next drain point, which software forces
+       by writing ``SRC_EN``
+
+At power-up, start every clock, assert all six resets together for at least
+20 core cycles and release them in any order. Resets together act as each
+alone. The AXI4-Lite master must be reset with ``cfg_rst_n``. In shift mode
+every reset pin must be held high.
 
 Memory returns
 --------------
 
 Each memory must return its words in the order of the keys that name it, no
 earlier than 2 core cycles after the key was accepted, and within 240 core
-cycles (RET_MAX). Words that arrive after their key's deadline are dropped and
-counted as late, but a word later than RET_MAX can be taken for a later key
-after a reset or after a source joins.
-
+cycles. A word that misses its key's deadline is dropped and counted as late.
 Each lane may be named by at most every second key, since a lane delivers one
-word per lane clock cycle at half the core rate.
+word per lane clock cycle.
 
 Power
 -----
 
-The block's supplies, ``VDD`` and ``VSS``, are pins on the M9 straps of its
-grid. The grid was checked with supply bumps placed on those straps as the
-sign-off configuration lists them, so the top's bumps or straps must reach
-the same straps at a pitch no coarser than that. The static drop inside the
-block is counted against the specification's 3% per rail, so the top's own
-drop comes on top of it.
+The supply pins are the M9 straps of the block's mesh, 17 for each net,
+1.6 um wide at a pitch of 10.8 um, from y = 2.151 to 118.269 um. The
+``VDD`` straps are centred at x = 6.76 + 10.8 k um and the ``VSS`` straps at
+x = 4.16 + 10.8 k um (k = 0 to 16).
 
-Signals route on M1 to M7. M8 and M9 carry only the power mesh.
+The static drop analysis fed the mesh from an array of 16 um pads in five
+columns and four rows, ``VDD`` and ``VSS`` in a checkerboard. Each pad feeds
+the M9 straps of its own net that it covers, at its centre row and 6 um
+above and below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Pad rows (y, um)
+     - Straps fed (x, um)
+   * - ``VDD``
+     - 15 and 75
+     - 17.56, 93.16, 168.76
+   * - ``VDD``
+     - 45 and 105
+     - 49.96, 60.76, 125.56, 136.36
+   * - ``VSS``
+     - 15 and 75
+     - 58.16, 133.76
+   * - ``VSS``
+     - 45 and 105
+     - 14.96, 25.76, 90.56, 101.36, 166.16, 176.96
+
+Your bumps or straps must feed the same straps at these points or more
+densely. With these feed points the block's own drop was 2.72% (19.0 mV) on VDD
+and 2.67% on VSS in the signed-off run L16, against the specification's 3%
+per rail. A drop between your supply and these points adds to it, so it must
+stay under 0.28% to keep the rail within 3%.
+
+The analysis carried each SRAM at its workload power plus 0.5 mW, so that
+every SRAM was taken at 4 mW or more.
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAMs
+     - Workload power
+     - Carried by the drop analysis
+   * - 12 lane bank macros
+     - 3.54 to 3.61 mW
+     - 4.04 to 4.11 mW
+   * - 6 table bank macros and the meta macro
+     - 5.55 to 5.60 mW
+     - 6.05 to 6.10 mW
+
+Hand-off views
+--------------
+
+``make views`` writes the views of the final layout into
+``build/flow/views``, and ``make views-check`` reads them back (see the run
+record Hand-off views read back).
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+     - Contents
+   * - layout
+     - ``leq.gds``
+     - the block with the 19 ``fakeregfile_128x64`` macros as empty cells, to
+       be merged with the memory views
+   * - abstract
+     - ``leq.lef``
+     - outline, pins, supply straps and obstructions
+   * - timing models
+     - ``leq_slow.lib``, ``leq_typical.lib``, ``leq_fast.lib``
+     - the functional mode at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF
+       (0.77 V, 0 C)
+   * - netlist
+     - ``leq.v``
+     - the final netlist with its scan chains, without tap, fill or decap
+       cells
+   * - parasitics
+     - ``leq.spef``
+     - one extraction, since the kit has one set of RC rules for every
+       corner
+   * - constraints
+     - ``leq_func.sdc``, ``leq_shift.sdc``
+     - the two modes as the finished trees give them
+
+Using the timing models
+-----------------------
+
+Load one corner's model with that corner's cell Liberty, in a session or a
+scene of its own. Each model was written in a session with only its own
+corner loaded, so its clock-to-output and hold figures are its corner's.
+
+The model's arcs count from the block's clock pins and include the block's
+clock trees. Each clock pin also has clock tree path arcs, which give your
+tree builder the block's insertion delay. The block's port budgets, however,
+count from the mean clock arrival at its registers (the last column of the
+clock table). Balance your tree so that each clock reaches the block's pin
+earlier than it reaches the registers at the other end of the ports by that
+arrival. The lane inputs are the exception, since their budgets count from
+the lane clock at the pin.
+
+With your clocks balanced that way, the budgets are those of the
+specification, and every one of them holds with the slow model.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Budget
+     - Least setup and hold slack, SS model
+   * - north inputs
+     - 610 ps, 30 ps minimum
+     - 111.8 ps, 105.6 ps
+   * - north outputs
+     - 610 ps, 30 ps minimum
+     - 91.8 ps, 115.9 ps
+   * - east inputs
+     - 420 ps
+     - 225.4 ps, 110.6 ps
+   * - west inputs and outputs
+     - 940 ps
+     - 527.9 ps, 101.2 ps
+   * - south inputs
+     - 0.15 to 0.90 ns after rclk at the pin
+     - 708.3 ps, 27.7 ps
+
+The models carry no port drivers or loads. The budgets assume that each input
+is driven by ``BUFx4_ASAP7_75t_R`` and that each output drives 10 fF, so give
+your own drivers and loads. The arcs also carry no on-chip variation, so apply
+your 5% derates to the instance as to any cell.
+
+Note these limits:
+
+* The models are of the functional mode only. Time shift mode with the
+  netlist, the SPEF and ``leq_shift.sdc``, or hold the scan ports to the
+  tester budget of 3 ns in and out.
+* On the inputs of ``core_clk`` and ``cfg_clk`` the slow model read 20 to
+  22 ps more slack than flat timing of the netlist on an earlier layout, because flat timing also
+  derates the clock arrival from which the budgets count. Keep that margin,
+  or time those ports flat.
+* Exceptions that use ``-to`` or ``-through`` are left out of the models,
+  which can make them tighter than the block. In this block those
+  exceptions bound the lane crossings.
+* The SRAM macros have a typical view only, derated by 10% at every corner.
+  No port path passes through a macro, but any figure of the block's internal
+  timing that does is an estimate.
 
 Scan
 ----
 
-There are eight chains, ``scan_in[i]`` to ``scan_out[i]``, each within one
-clock domain (see the interface document). The scan flops have an inverting
-output, so a chain inverts its data once per flop. The chain order is written
-by the flow beside the final netlist.
+There are eight chains, each within one clock domain. Every flop is scanned
+except the reset synchronizers, and no chain ends on a synchronizer's first
+stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Flops
+   * - 0, 1, 2
+     - ``core_clk``
+     - 1,778, 1,779, 1,779
+   * - 3
+     - ``cfg_clk``
+     - 120
+   * - 4, 5, 6, 7
+     - ``qdr_rclk0``, ``qdr_rclk1``, ``rld_rclk0``, ``rld_rclk1``
+     - 1,170 each
+
+A load takes 1,779 shift cycles, or 17.8 us at 100 MHz. The scan flops have
+only an inverting output, so each flop inverts the data once. The flow writes
+the shift order of every chain into ``scan_chains.txt`` in its results folder
+(``build/flow/results/asap7/leq/base``).
+
+In shift mode (``leq_shift.sdc``), one 10 ns clock ``scan_clk`` is defined on
+all six clock pins with 300 ps of setup uncertainty. ``scan_en`` is held at 1,
+which also opens every clock gate through its test enable, and every reset
+pin at 1. Every other input and output is given 3 ns of tester delay. Hold is
+left out only on the functional data pins of the lane crossing flops, which
+load their scan input while ``scan_en`` is 1.
+
+What was not analyzed
+---------------------
+
+The following were not analyzed for this block, so the chip must cover them:
+
+* crosstalk delay and noise, which no analysis of the block covers,
+* current density and electromigration, since the kit gives no current
+  limits,
+* dynamic voltage drop, since only the static drop was analyzed,
+* antenna effects, since the kit has no antenna rules.
+
+The design rule check ran on a sample of 50 of the die's 247 windows, and LVS
+traced metal and vias to the cells' pins without extracting devices.

@@ -229,8 +229,8 @@ The plan counted about 50,000 placed cells with EB_DEPTH at 8, of which about
 lanes, its clock gate and its share of the read multiplexer) costs about 744
 cells at synthesis, half the planned figure. Placement adds the lane hold
 chains, the macro and shift-mode hold cells, repair buffers and the trees,
-about 30%. At the maximum EB_DEPTH of 8 the block has about 35,000 placed
-cells, some 30% under the estimate. No logic was added to reach the estimate.
+about 30%. At the maximum EB_DEPTH of 8 the block has 35,650 placed cells
+in run L16 (35,257 in L13), some 30% under the estimate. No logic was added to reach the estimate.
 
 Bands
 ~~~~~
@@ -275,8 +275,8 @@ from 2.72% to 2.95%.
        ``core_clk`` entering at the middle of the north edge
 
 A picture of the placed cells coloured by unit (``make units``) is kept with
-the run records, with each unit's area by band. In the layout of run L14 the
-lanes keep 51 to 68% of their area in the lane band. The rest is each lane's
+the run records, with each unit's area by band. In the layout of run L16 the
+lanes keep 51 to 66% of their area in the lane band. The rest is each lane's
 read side, which sits in the channel of its own macros, where the source
 writer takes the word. Until run L13 the band counted the flops at their plain
 area and held only 36 to 52% of the lanes, and the entries spilled into the
@@ -347,13 +347,14 @@ Clock trees
 Every clock gate of the RTL is sized up before the tree is built, so that it
 drives its own first level. The bank gates are taken off ``core_clk`` before
 the tree and hung on its root afterwards, each through a buffer of its own,
-so that the macros are clocked about 36 to 64 ps ahead of their write
-registers, and hold repair covers what their 50 ps hold still needs. A trunk
+so that the macros are clocked ahead of their write registers (in run L16
+the macro clock pins see the edge at 131 to 170 ps at SS, the registers at
+216 to 232 ps), and hold repair covers what their 50 ps hold still needs. A trunk
 buffer behind the root carries the registers. The strong buffers at the
 root are spread over several grid straps, because side by side in one row
 they raised the static drop there to 3.6%. ``cfg_clk`` is balanced to
-``core_clk`` within 10 ps. The lane trees come to 170 to 185 ps at SS, within
-the 230 ps budget, and each lane data input gets a hold chain ahead of its
+``core_clk`` within 10 ps. The lane trees come to 163 to 193 ps at SS in run
+L16, within the 230 ps budget, and each lane data input gets a hold chain ahead of its
 fanout to the eight entries.
 
 RTL freeze

@@ -1,0 +1,165 @@
+Release 1.0
+===========
+
+Release 1.0 hands the latency equalizer ``leq`` to chip integration: the
+block at full size, flat in ASAP7 at a 937.5 ps core clock, with 19 SRAM
+macros, built from commit 97d547c of this repository. The commits after it
+add the records of the release runs and change no design, constraint or flow
+file.
+
+What it delivers
+----------------
+
+The views are written by ``make views`` into ``build/flow/views`` and read
+back by ``make views-check``. How to use them is described in Integration
+notes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - File or source
+   * - layout
+     - ``leq.gds``, with the SRAM macros as empty cells
+   * - abstract
+     - ``leq.lef``
+   * - timing models at SS, TT and FF
+     - ``leq_slow.lib``, ``leq_typical.lib``, ``leq_fast.lib``
+   * - netlist
+     - ``leq.v``
+   * - parasitics
+     - ``leq.spef``
+   * - constraints of both modes
+     - ``leq_func.sdc``, ``leq_shift.sdc``, written from
+       ``constraints/func.sdc`` and ``constraints/shift.sdc``
+   * - spread and worst bit of each Gray bus at SS and FF, from the routed
+       layout
+     - ``make own-gray`` on the final layout
+   * - testbench run with zero early or late results, each rclk at a random
+       phase and drifting a full period
+     - ``make phase-drift``, written up in the run record Phase and drift
+   * - specification, interface and integration notes
+     - Plan of the latency equalizer, Interface of the latency equalizer,
+       Integration notes
+
+You can rebuild every item from a clean checkout with ``make signoff``,
+which runs the flow to GDS, the ECO, the views, the sign-off command and the
+project's own checks.
+
+Tools
+-----
+
+Synthesis, place and route, simulation and equivalence run on the installed
+tools listed with their versions in ``tools/README.rst``, which also names
+the tool behind each step. The other tools are open.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tool
+     - Version
+     - Used for
+   * - OpenROAD-flow-scripts, with its ASAP7 platform
+     - the installation in ``$FLOW_HOME``
+     - the stock flow that the router runs, and the kit's files
+   * - OpenROAD
+     - 26Q2
+     - the layout picture
+   * - KLayout
+     - 0.30.8
+     - the GDS merge
+   * - Verilator
+     - 5.046
+     - the testbench under the sign-off command
+   * - Rumur
+     - v2025.02.02-1
+     - the Murphi models of the slot protocol
+   * - Python
+     - 3.11.7
+     - the floorplan and the project's own checks
+   * - SymbiYosys with Yosys and Yices
+     - 0.68, 0.69, 2.7.0
+     - the formal proofs of the three surviving mutants (``make formal``)
+   * - ``signoff``
+     - 1.6d
+     - sign-off
+
+Sign-off
+--------
+
+From a clean checkout of commit 97d547c, with the specification's limits
+beside it, ``make signoff SIGNOFF_FLAGS=--record`` (run L16) built the block
+from the RTL to GDS and the views in 21 minutes. The sign-off command gave::
+
+    SIGNOFF PASS leq: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The project's own checks (``own-clocks``, ``own-gray``, ``own-cells``,
+``own-scan``, ``own-reset``) and ``make views-check`` all passed on that
+layout. ``signoff run signoff/leq.toml --release`` on the same layout then
+gave::
+
+    SIGNOFF PASS leq: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The records are in the run records Final sign-off and Release run, with the
+command's output.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (run L16)
+     - Value
+     - Limit
+   * - setup WNS at SS, func
+     - +63.0 ps
+     - 0
+   * - hold WNS at FF, func / shift
+     - +9.3 ps / +3.0 ps
+     - 0
+   * - static drop, VDD / VSS
+     - 2.72% / 2.67%
+     - 3%
+   * - Gray spread, worst bit, buffer data at SS
+     - 4.8 ps, 107.0 ps, 279.6 ps
+     - 150, 600, 900 ps
+   * - insertion delay, skew per domain
+     - at most 234 ps, at most 16.9 ps
+     - 350 ps, 80 ps
+   * - power in the workload at TT
+     - 108.8 mW
+     - 
+   * - placed cells, utilization
+     - 35,650, 53.5%
+     - 
+   * - throughput
+     - 1,066.7 Mkeys/s
+     - 1,066.6 Mkeys/s
+
+Known limitations
+-----------------
+
+What was not analyzed for the block, and the limits of the timing models,
+are given in Integration notes (sections Using the timing models and What was
+not analyzed). Further:
+
+* The SRAM macros have a typical timing view only, derated by 10% at every
+  corner, so paths through them, their power and the static drop are
+  estimates. The drop analysis carries each SRAM at its workload power plus
+  0.5 mW.
+* DRC ran on 50 of the die's 247 windows, and LVS traced metal and vias to
+  the cells' pins without extracting devices, since the kit has no LVS deck.
+* The block is built at EB_DEPTH 8. EB_DEPTH 4 is verified on the RTL only,
+  where the ``registers`` run's exact overflow count fails under its
+  out-of-specification 500 ps lane clock burst.
+* Three figures lie within 10% of their limits: the static drop (2.72%) and
+  hold at FF in both modes (+9.3 and +3.0 ps). The Final sign-off record
+  says what moves each.
+* The cell count is about 30% under the 50,000 estimate.
+
+Open items
+----------
+
+``signoff/pending`` is empty. The sign-off command's mutant check lists
+mutants 29, 95 and 107 as survivors, within its bars. The project answers
+them outside that check: 107 with the macro read monitor of ``make bench``,
+95 and 29 with the proofs of ``make formal`` (Verification of the latency
+equalizer, section Surviving mutants).
