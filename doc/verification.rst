@@ -441,6 +441,59 @@ synchronizer cannot see. At the specification's 1.875 ns no buffer overflows,
 so the register's figure is not at stake there, but the ``registers`` run's
 exact count holds only at EB_DEPTH 8.
 
+Own checks of the layout
+------------------------
+
+Besides the sign-off command, the project holds the final layout to the
+specification's figures that the command does not judge. ``make signoff``
+runs the first five and the views read-back, and each check is seen to fail
+once on a bad input (``make own-selftest``, ``make paths-selftest``, ``make
+views-check-selftest``). All passed on run L16, and all its self-tests failed
+as they must on that run's layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Check
+     - What it holds
+     - Bad input
+   * - ``own-clocks``
+     - insertion delay at most 350 ps and skew at most 80 ps in each domain,
+       at SS and FF
+     - ``core_clk`` at a period of 1,000 ps
+   * - ``own-gray``
+     - each pointer bus's spread at its first synchronizer (from the launch
+       clock's port) at most 150 ps, each bit at most 600 ps and the buffer
+       data at most 900 ps from the launch pin
+     - one write pointer synchronizer flop of lane 0 moved to the far corner
+       of the placed layout
+   * - ``own-cells``
+     - SLVT share at most 25%, and each SRAM's workload power plus the power
+       added for the drop analysis at least 4 mW
+     - a power table with one SRAM at 2.1 mW
+   * - ``own-scan``
+     - a shift through every chain of the final netlist
+     - two flops swapped in a chain's order
+   * - ``own-reset``
+     - no output unknown after the minimum reset, on the RTL and the netlist
+     - a reset synchronizer that never asserts
+   * - ``paths``
+     - a worst path in every timing group of both modes
+     - every table input path made false
+   * - ``views-check``
+     - the abstract's pins against the plan, the netlist's link, and the slow
+       model against the port budgets
+     - ``req_valid`` moved to the south edge of a copy of the abstract
+
+The Gray check's bad input is built on the placed layout, which has no clock
+trees yet, since the moved flop needs wires estimated from placement. On that
+layout the check also reports every read pointer bit over 600 ps from its
+launch pin, because the unbuffered ``core_clk`` net gives the launch flops a
+very slow clock edge. The self-test looks only for the spread miss of the
+moved bus, so it shows that the spread is measured, but the bad layout fails
+for other reasons as well.
+
 Either-way windows
 ------------------
 
