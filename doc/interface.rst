@@ -386,12 +386,15 @@ Registers
 
 Registers are 32 bits wide at word addresses. Bits not listed read as 0. A
 read or write of an address not listed, or with bits 1:0 not zero, gives
-SLVERR (2) and changes nothing. So does a write of ``LATENCY`` whose bits 6:0
+SLVERR (2) and changes nothing. Release 1.1 adds ``ERRORS`` at 0x0C (see
+*ERRORS, from release 1.1* below); in release 1.0 that address is not listed
+and answers SLVERR to a read or a write. So does a write of ``LATENCY`` whose bits 6:0
 lie outside 16 to 120 (bits 31:7 are ignored). Every other access gives OKAY
 (0). ``LATENCY`` and ``SRC_EN`` take their fields from byte lane 0: with
 ``axil_wstrb[0]`` at 0 the register keeps its value, but the write still
 forces a drain point. A write to a counter clears it whatever its data and
-strobes. Writes to ``STATUS`` and ``SLACK[s]`` give OKAY and change nothing.
+strobes. Writes to ``STATUS``, ``ERRORS`` (release 1.1) and ``SLACK[s]`` give OKAY and
+change nothing.
 
 A read taken at ``cfg_clk`` edge *c* returns the register as it stood after
 edge *c* + 1, with ``axil_rvalid`` high from that edge. A write takes effect
@@ -427,6 +430,11 @@ have been taken. Reads and writes are independent.
      - 
      - [0] change pending, [1] ``req_ready``, [7:2] sources out, [13:8]
        applied enables, [22:16] applied latency
+   * - 0x0C
+     - ``ERRORS`` (release 1.1 only)
+     - read-only
+     - 0
+     - [27:0] bit n is 1 while error counter n is nonzero; [31:28] read 0
    * - 0x10 + 4s
      - ``SLACK[s]``
      - read, clears
@@ -467,6 +475,28 @@ A counter write clears the counter one core edge after the write takes
 effect, and an event in that cycle is counted after the clear. A read and a
 write of the same counter in flight together have no defined order. A
 ``SLACK[s]`` read that ``cfg_rst_n`` cuts off does not clear it.
+
+ERRORS, from release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``ERRORS`` (0x0C, read-only) tells software which of the 28 error counters to
+read, in one access. Bit n is 1 while error counter n is nonzero. The counters
+are numbered as their words are: for source s (0 to 5), bit 4s is ``PERR[s]``,
+bit 4s + 1 ``LATE[s]``, bit 4s + 2 ``MISS[s]`` and bit 4s + 3 ``UNEXP[s]``;
+bit 24 + n is ``OVFL[n]`` for lane n (0 to 3). Bits 31:28 read 0. So counter n
+sits at byte address 0x40 + 4n and its flag at bit n.
+
+``ERRORS`` is sampled from the counters in the same way and in the same cycle
+as a counter read: a read of ``ERRORS`` taken at ``cfg_clk`` edge *c* returns,
+in bit n, 1 exactly when a read of counter n taken at edge *c* would return a
+nonzero value. A bit is therefore set by its counter's first event (a
+saturated counter stays nonzero) and cleared by that counter's clear, with the
+timing that the counter read has. A read gives OKAY. A write gives OKAY and
+changes nothing: no counter is cleared and no drain point is forced.
+
+Release 1.0 does not have ``ERRORS``: a read or a write of 0x0C gives SLVERR
+(2) and changes nothing, and its read data is 0. Nothing else at the ports or
+registers differs between the two releases.
 
 Where requests meet
 -------------------
@@ -520,4 +550,7 @@ inverting output, so a chain may invert its data.
 Status
 ------
 
-The RTL that this document describes is frozen at commit 98ce26e.
+The release 1.0 RTL that this document describes is frozen at commit 98ce26e.
+Release 1.1 is that RTL with the change in ``eco/`` applied (the ``ERRORS``
+register); it is built as a functional change to the routed 1.0 layout, as
+*Release 1.1* in the release notes describes.
