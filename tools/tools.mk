@@ -28,14 +28,16 @@ CELL_LEFS := $(ASAP7_LEF)/asap7sc7p5t_28_R_1x_220121a.lef $(ASAP7_LEF)/asap7sc7p
 SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* FAx1_ASAP7* SDF* DFFHQx4* DFFLQ*
 FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
-# Synthesis
-$(NETLIST): $(RTL_FILES) $(SDC_FUNC) tools/synth.tcl
-	mkdir -p $(SYNTH_DIR)
-	SYNTH_TOP=$(TOP) SYNTH_OUT=$(SYNTH_DIR) SYNTH_THREADS=$(THREADS) \
+# Synthesis of an RTL file list into a folder
+synthesize = mkdir -p $(2) && \
+	SYNTH_TOP=$(TOP) SYNTH_OUT=$(2) SYNTH_THREADS=$(THREADS) \
 	SYNTH_LIBS="$(SLOW_LIBS)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
-	SYNTH_FILES="$(abspath $(RTL_FILES))" SYNTH_SDC=$(abspath $(SDC_FUNC)) SYNTH_SDC_DIR=/opt/signoff \
-	$(SYNTH_TOOL) --run-record $(SYNTH_DIR)/run.json tools/synth.tcl 2>&1 | tee $(SYNTH_DIR)/synth.log; \
+	SYNTH_FILES="$(abspath $(1))" SYNTH_SDC=$(abspath $(SDC_FUNC)) SYNTH_SDC_DIR=/opt/signoff \
+	$(SYNTH_TOOL) --run-record $(2)/run.json tools/synth.tcl 2>&1 | tee $(2)/synth.log; \
 	test $${PIPESTATUS[0]} -eq 0
+
+$(NETLIST): $(RTL_FILES) $(SDC_FUNC) tools/synth.tcl
+	$(call synthesize,$(RTL_FILES),$(SYNTH_DIR))
 
 # Stock layout flow on the place-and-route tool
 FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -55,12 +57,12 @@ EQUIV_DIR := $(shell readlink -f $(BUILD))/eqcheck
 EQUIV_CLOCKS := core_clk, cfg_clk, qdr_rclk0, qdr_rclk1, rld_rclk0, rld_rclk1
 EQUIV_WALL := 3600
 
-$(EQUIV_DIR)/pass: $(PLACED_NETLIST) $(RTL_FILES) tools/drop_port.py
-	rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
+# Proof of a netlist against RTL: netlist, RTL files, synthesis folder, work folder
+prove_equal = rm -rf $(4) && mkdir -p $(4)/in && \
 	$(SYNTH_TOOL) ref --top $(TOP) $(foreach lib,$(SLOW_LIBS),--lib $(lib)) --remove-port scan_out \
-		--threads $(THREADS) --findings $(EQUIV_DIR)/in/findings.txt -o $(EQUIV_DIR)/in/ref.v $(abspath $(RTL_FILES))
-	python3 tools/drop_port.py scan_out $(PLACED_NETLIST) $(EQUIV_DIR)/in/net.v
-	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
+		--threads $(THREADS) --findings $(4)/in/findings.txt -o $(4)/in/ref.v $(abspath $(2)) && \
+	python3 tools/drop_port.py scan_out $(1) $(4)/in/net.v && \
+	cp -r $(3)/stages $(4)/in/stages && \
 	{ echo "input_paths:"; \
 	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
 	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
@@ -77,6 +79,9 @@ $(EQUIV_DIR)/pass: $(PLACED_NETLIST) $(RTL_FILES) tools/drop_port.py
 	  echo "report_json: report.json"; \
 	  echo "log_file: eqcheck.log"; \
 	  echo "threads: $(THREADS)"; \
-	  echo "budget_wall_s: $(EQUIV_WALL)"; } > $(EQUIV_DIR)/job.yaml
-	cd $(EQUIV_DIR) && $(EQUIV_TOOL) --config job.yaml 2>&1 | tee run.log; test $${PIPESTATUS[0]} -eq 0
+	  echo "budget_wall_s: $(EQUIV_WALL)"; } > $(4)/job.yaml && \
+	cd $(4) && $(EQUIV_TOOL) --config job.yaml 2>&1 | tee run.log; test $${PIPESTATUS[0]} -eq 0
+
+$(EQUIV_DIR)/pass: $(PLACED_NETLIST) $(RTL_FILES) tools/drop_port.py
+	$(call prove_equal,$(PLACED_NETLIST),$(RTL_FILES),$(SYNTH_DIR),$(EQUIV_DIR))
 	touch $@
