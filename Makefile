@@ -211,3 +211,5 @@ signoff:
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR)/results $(FLOW_DIR)/logs $(FLOW_DIR)/reports $(FLOW_DIR)/objects \
 		$(PLAN_DIR) $(PLACED_DEF) $(PLACED_NETLIST) $(EQUIV_DIR) $(STAMPS) $(VIEWS)
+
+include eco/eco.mk

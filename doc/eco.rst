@@ -1,0 +1,98 @@
+ECO of release 1.1
+==================
+
+Release 1.1 adds the ``ERRORS`` register at 0x0C (see *ERRORS, from release
+1.1* in the interface specification). It is built as a functional ECO on the
+routed release 1.0 layout, so that a chip that has taken the 1.0 abstract keeps
+its pins, outline and clock trees. The 1.0 RTL, constraints and layout scripts
+are unchanged, and ``make`` still builds the 1.0 layout first.
+
+Sources
+-------
+
+The change is kept as three patches that ``make eco-sources`` applies to a copy
+of the 1.0 sources in ``build/r11/src``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Patch
+     - Changes
+   * - ``eco/rtl.patch``
+     - ``leq_csr``: 0x0C mapped for reads and writes, and its read value
+   * - ``eco/model.patch``
+     - the reference model and its cases
+   * - ``eco/tb.patch``
+     - the testbench checks of ``ERRORS``
+
+Synthesis of the patched RTL (``make eco-synth``) gives the reference netlist
+that the sign-off command proves the ECO's netlist equal to.
+
+Gate-level change
+-----------------
+
+The RTL change alters the next-state function of three register groups in
+``u_csr`` and adds no register:
+
+* ``axil_rdata[27:0]`` take bit n of ``ERRORS`` on a read of 0x0C,
+* ``axil_rresp[1]`` gives OKAY for a read of 0x0C,
+* ``axil_bresp[1]`` gives OKAY for a write of 0x0C.
+
+The patch is derived from the RTL change by hand, on these grounds. In 1.0 a
+read of 0x0C selects no register, so the read data loaded for it is 0. The new
+data input of ``axil_rdata[n]`` is therefore the old one ORed with a term that
+is 1 only when the read data is loaded for 0x0C (``read_wait`` high,
+``cfg_rst`` low, read address 0x0C) and counter n is nonzero. In the same
+cycle the old ``axil_rresp[1]`` input is 1 (SLVERR), and it is ANDed with the
+inverse of that term. ``axil_bresp[1]`` is treated alike, with the term of a
+write that commits to 0x0C. Every signal of the patch is taken at a register's
+output, since the registers keep their RTL names and polarity. The old logic
+stays as it is and keeps driving its loads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Cells
+   * - read of 0x0C, out of reset (one AND4, NOR3, AND3, AND3)
+     - 4
+   * - flag of each of 28 counters: three AND5 and an AND4 over the 16
+       inverted bits, an inverter
+     - 140
+   * - OR into each of 28 read data bits (AO21)
+     - 28
+   * - read response (inverter, AND2)
+     - 2
+   * - write of 0x0C and write response
+     - 7
+   * - total
+     - 181
+
+``flow/errors_eco.tcl`` makes this change on the routed database. It locks
+every 1.0 cell, takes out the fillers, adds the cells and reconnects the
+register inputs, places each new cell at the centre of the pins that it joins
+and legalises it into free sites, destroys the wires of every net whose pins
+changed, and routes incrementally. It then fills, extracts, and times both
+modes, and repairs what the change broke.
+
+Estimate
+--------
+
+This estimate was written before the first ECO run, and the sign-off goals of
+the ECO are set at twice it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Estimate
+     - Goal (maximum)
+   * - ``cells_added``
+     - 190: the 181 cells above, and up to 10 buffers from repair on the read
+       term, which loads 29 pins
+     - 380
+   * - ``nets_rerouted``
+     - 800: 190 new nets, 499 1.0 nets whose pins change (448 counter bits,
+       16 address bits, 5 control registers, 30 old data nets), and about 15%
+       more where the router moves neighbours
+     - 1600
