@@ -232,8 +232,7 @@ and its records.
        drifts. The report counts from the launch clock's port, adds the
        capture clock spread, and covers the eight buses at SS and FF.
      - own check ``own-gray`` (worst spread 4.8 ps, worst bit 107.0 ps from
-       its launch pin, in run L16); it fails on
-       ``tests/cases/own/gray_bit_moved.txt``
+       its launch pin, in run L16); its bad input is now the one of F2
    * - C4
      - The lane buffer entries spilled outside the south lane band, which was
        too small for the lanes' flops, so the floorplan did not match the

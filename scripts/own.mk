@@ -18,9 +18,6 @@ OWN_CHAINS ?= $(RESULTS)/scan_chains.txt
 OWN_POWER ?= $(BUILD)/signoff/$(TOP)/power/instances.tsv
 OWN_SDC ?= $(SDC_FUNC)
 
-# Moved cells need estimated wires, so the bad layout starts from the placed one where it exists
-OWN_SELFTEST_DEF ?= $(if $(wildcard $(PLACED_DEF)),$(PLACED_DEF),$(OWN_DEF))
-
 OWN_LEFS := $(OWN_PLATFORM)/lef/asap7_tech_1x_201209.lef \
 	$(foreach flavor,R L SL,$(OWN_PLATFORM)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef) \
 	$(OWN_PLATFORM)/lef/fakeregfile_128x64.lef
@@ -108,11 +105,20 @@ own-selftest-clocks:
 	@echo "selftest: clock check with core_clk at a wrong period"
 	@$(call own_expect_miss,$(call own_timing,scripts/clock_tree.tcl,$(OWN_DEF),$(OWN_SDC) $(OWN_CASES)/clock_wrong_period.sdc,$(OWN_DIR)/selftest/clocks.txt),$(OWN_DIR)/selftest/clocks.txt,MISS clock core_clk has a period of 1000)
 
+# The delayed bit must miss the spread at SS and no other limit, so the spread is seen to fail on its own
 own-selftest-gray:
 	@mkdir -p $(OWN_DIR)/selftest
-	@echo "selftest: Gray bus check with one pointer bit moved across the die"
-	python3 scripts/def_edit.py --def $(OWN_SELFTEST_DEF) --case $(OWN_CASES)/gray_bit_moved.txt --out $(OWN_DIR)/selftest/gray.def
-	@$(call own_expect_miss,$(call own_timing,scripts/gray_bus.tcl,$(OWN_DIR)/selftest/gray.def,$(OWN_SDC),$(OWN_DIR)/selftest/gray.txt),$(OWN_DIR)/selftest/gray.txt,MISS lane 0 write pointer at ss: spread)
+	@rm -f $(OWN_DIR)/selftest/gray_fault.def
+	@echo "selftest: Gray bus check with two delay cells routed in front of one write pointer bit of lane 0"
+	@OWN_DEF=$(OWN_DEF) OWN_FAULT_DEF=$(OWN_DIR)/selftest/gray_fault.def timeout $(OWN_TIMEOUT) \
+		$(PNR_EXE) -threads $(OWN_THREADS) -exit -no_splash scripts/gray_fault.tcl > $(OWN_DIR)/selftest/gray_fault.log 2>&1; \
+		status=$$?; grep -E "^fault: " $(OWN_DIR)/selftest/gray_fault.log; \
+		if [ $$status -ne 0 ] || [ ! -f $(OWN_DIR)/selftest/gray_fault.def ]; then \
+		echo "selftest: FAIL, no bad layout (exit status $$status), log in $(OWN_DIR)/selftest/gray_fault.log"; exit 1; fi
+	@$(call own_expect_miss,$(call own_timing,scripts/gray_bus.tcl,$(OWN_DIR)/selftest/gray_fault.def,$(OWN_SDC),$(OWN_DIR)/selftest/gray.txt),$(OWN_DIR)/selftest/gray.txt,MISS lane 0 write pointer at ss: spread)
+	@misses=$$(grep -c "^MISS " $(OWN_DIR)/selftest/gray.txt); \
+		if [ $$misses -ne 1 ]; then echo "selftest: FAIL, $$misses misses where only the spread of lane 0's write pointer at ss was expected"; exit 1; fi; \
+		echo "selftest: the spread of lane 0's write pointer at ss is the only miss"
 
 own-selftest-cells:
 	@mkdir -p $(OWN_DIR)/selftest

@@ -1,0 +1,74 @@
+# Delayed Gray pointer bit
+
+set platform $::env(FLOW_HOME)/platforms/asap7
+set layout $::env(OWN_DEF)
+if {![file exists $layout]} {
+    puts "fault: FAIL cannot run, $layout is missing"
+    exit 2
+}
+
+# Read the technology, the cells of every threshold and the macro
+puts "fault: reading libraries"
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach flavor {R L SL} {
+    read_lef $platform/lef/asap7sc7p5t_28_${flavor}_1x_220121a.lef
+}
+read_lef $platform/lef/fakeregfile_128x64.lef
+foreach flavor {RVT LVT SLVT} {
+    foreach {group stamp} {AO 211120.lib.gz INVBUF 220122.lib.gz OA 211120.lib.gz SIMPLE 211120.lib.gz SEQ 220123.lib} {
+        read_liberty $platform/lib/NLDM/asap7sc7p5t_${group}_${flavor}_SS_nldm_$stamp
+    }
+}
+read_liberty $platform/lib/NLDM/fakeregfile_128x64.lib
+
+puts "fault: reading $layout"
+read_def $layout
+
+# Route on the flow's layers
+set_routing_layers -signal M2-M7
+set_routing_layers -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+
+# Take the fillers out, so that new cells find room
+remove_fillers
+global_route -start_incremental
+
+# Put two delay cells in front of one write pointer bit of lane 0
+# Two cells hold the bit about 210 ps behind the rest of its bus at SS, over the 150 ps spread limit,
+# while the bit stays near 310 ps from its launch pin and the bus spreads about 100 ps at FF.
+# A third cell would put the FF spread on the limit itself.
+set sink_name "g_lane\[0\].u_lane_rx.u_buffer.u_write_code_sync.sync_stage1\[1\]\$_DFF_P_/D"
+set sink [get_pins [string map {[ \\[ ] \\]} $sink_name]]
+if {[llength $sink] != 1} {
+    puts "fault: FAIL cannot run, $sink_name is not in the layout"
+    exit 2
+}
+for {set stage 0} {$stage < 2} {incr stage} {
+    set cell [insert_buffer -buffer_cell HB4xp67_ASAP7_75t_R -load_pins $sink -buffer_name gray_fault_delay -net_name gray_fault_net]
+    puts "fault: [get_full_name $cell] (HB4xp67_ASAP7_75t_R) inserted in front of $sink_name"
+}
+
+# Place and route the new cells
+detailed_placement
+check_placement
+global_route -end_incremental
+set drc_report [file rootname $::env(OWN_FAULT_DEF)]_drc.rpt
+detailed_route -output_drc $drc_report -verbose 0
+if {[file size $drc_report]} {
+    puts "fault: FAIL the router left violations, see $drc_report"
+    exit 2
+}
+
+# Fill again and write the bad layout
+filler_placement {FILLER*_ASAP7_75t_R FILLER*_ASAP7_75t_L DECAP*_ASAP7_75t_R DECAP*_ASAP7_75t_L}
+check_placement
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+foreach inst [$block getInsts] {
+    if {[string match gray_fault_delay* [$inst getName]]} {
+        lassign [$inst getLocation] x y
+        puts [format "fault: %s placed at (%.3f, %.3f) um" [$inst getName] [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    }
+}
+write_def $::env(OWN_FAULT_DEF)
+puts "fault: bad layout in $::env(OWN_FAULT_DEF)"
