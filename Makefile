@@ -165,17 +165,20 @@ gds: eco
 VIEWS := $(FLOW_DIR)/views
 VIEW_RUNS := constraints:slow:func constraints:slow:shift model:slow:func model:typical:func model:fast:func
 
+# Views of a final layout: its results folder, the views folder
+write_views = rm -rf $(2) && mkdir -p $(2) && \
+	for run in $(VIEW_RUNS); do \
+		set -- $$(echo $$run | tr : ' '); \
+		LEQ_DESIGN=$(1) LEQ_VARS=$(FLOW_VARS) LEQ_VIEWS=$(2) LEQ_VIEW=$$1 LEQ_CORNER=$$2 \
+		LEQ_MODE=$$3 LEQ_VIEW_SDC=$(CURDIR)/constraints/$$3.sdc \
+		$(PNR) flow/views.tcl > $(2)/$$1_$$2_$$3.log 2>&1 || { tail -20 $(2)/$$1_$$2_$$3.log; exit 1; }; \
+	done && \
+	cp $(1)/6_final.gds $(2)/$(TOP).gds
+
 views: $(VIEWS)/$(TOP).gds
 
 $(VIEWS)/$(TOP).gds: $(ECO_RESULTS)/6_final.gds flow/views.tcl $(SDC_FUNC) constraints/shift.sdc
-	rm -rf $(VIEWS) && mkdir -p $(VIEWS)
-	for run in $(VIEW_RUNS); do \
-		set -- $$(echo $$run | tr : ' '); \
-		LEQ_DESIGN=$(ECO_RESULTS) LEQ_VARS=$(FLOW_VARS) LEQ_VIEWS=$(VIEWS) LEQ_VIEW=$$1 LEQ_CORNER=$$2 \
-		LEQ_MODE=$$3 LEQ_VIEW_SDC=$(CURDIR)/constraints/$$3.sdc \
-		$(PNR) flow/views.tcl > $(VIEWS)/$$1_$$2_$$3.log 2>&1 || { tail -20 $(VIEWS)/$$1_$$2_$$3.log; exit 1; }; \
-	done
-	cp $(ECO_RESULTS)/6_final.gds $@
+	$(call write_views,$(ECO_RESULTS),$(VIEWS))
 
 # Picture of the final layout
 picture: $(FLOW_DIR)/final.png

@@ -13,7 +13,7 @@ R11_FLOW = $(FLOW) FLOW_VARIANT=r11
 R11_EQUIV_DIR := $(shell readlink -f $(BUILD))/r11/eqcheck
 R11_SIGNOFF_OUT := build/signoff/$(TOP)_eco
 
-.PHONY: eco-sources eco-synth eco-layout eco-equiv eco-function eco-model-test
+.PHONY: eco-sources eco-synth eco-layout eco-equiv eco-function eco-model-test eco-abstract
 
 # Patched copy of the sources
 # Each patch applies to the 1.0 files, so the copy starts afresh whenever one of them changes.
@@ -44,3 +44,72 @@ eco-model-test: $(R11_SRC)/applied
 # Design, testbench, coverage and mutants of the patched sources by the sign-off command
 eco-function: $(R11_SRC)/applied
 	signoff run signoff/$(TOP)_eco.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/eco_function
+
+# Functional ECO on the routed 1.0 database, saved as a flow variant of its own
+# Its database takes the place of the fill step's, and the flow's final steps then run on it.
+eco-layout: $(R11_RESULTS)/6_final.gds
+
+$(STAMPS)/r11_layout.sha: flow/errors_eco.tcl
+
+$(R11_RESULTS)/6_1_fill.odb: $(ECO_RESULTS)/6_final.gds $(STAMPS)/r11_layout.sha
+	rm -rf $(R11_RESULTS) && mkdir -p $(R11_RESULTS) $(R11_LOGS)
+	LEQ_BASE=$(ECO_RESULTS) LEQ_R11=$(R11_RESULTS) LEQ_VARS=$(FLOW_VARS) \
+	$(PNR) flow/errors_eco.tcl 2>&1 | tee $(R11_LOGS)/6_0_errors.log; test $${PIPESTATUS[0]} -eq 0
+
+$(R11_RESULTS)/6_final.gds: $(R11_RESULTS)/6_1_fill.odb
+	cp $(R11_RESULTS)/6_1_fill.sdc $(R11_RESULTS)/6_final.sdc
+	$(R11_FLOW) do-6_report do-gds
+
+# Proof of the ECO's netlist against the patched RTL
+eco-equiv: $(R11_EQUIV_DIR)/pass
+
+$(R11_EQUIV_DIR)/pass: $(R11_RESULTS)/6_final.gds $(R11_NETLIST) tools/drop_port.py
+	$(call prove_equal,$(R11_RESULTS)/6_final.v,$(R11_RTL_FILES),$(R11_SYNTH_DIR),$(R11_EQUIV_DIR))
+	touch $@
+
+# Hand-off views of release 1.1, whose abstract must equal release 1.0's
+R11_VIEWS := $(FLOW_DIR)/views_r11
+
+views: $(R11_VIEWS)/$(TOP).gds
+
+$(R11_VIEWS)/$(TOP).gds: $(R11_RESULTS)/6_final.gds flow/views.tcl $(SDC_FUNC) constraints/shift.sdc
+	$(call write_views,$(R11_RESULTS),$(R11_VIEWS))
+
+# Abstracts of both releases compared byte for byte
+eco-abstract: $(VIEWS)/$(TOP).gds $(R11_VIEWS)/$(TOP).gds
+	@echo "views: release 1.0 abstract $$(sha256sum < $(VIEWS)/$(TOP).lef | cut -c1-16), release 1.1 abstract $$(sha256sum < $(R11_VIEWS)/$(TOP).lef | cut -c1-16)"
+	@if cmp -s $(VIEWS)/$(TOP).lef $(R11_VIEWS)/$(TOP).lef; then echo "views: the release 1.1 abstract equals release 1.0's"; \
+	else echo "MISS the release 1.1 abstract differs from release 1.0's"; diff $(VIEWS)/$(TOP).lef $(R11_VIEWS)/$(TOP).lef | head -20; exit 1; fi
+
+# Own checks on the ECO's layout and netlist, with the power of the ECO's sign-off run
+R11_OWN := OWN_DIR=$(BUILD)/own_r11 OWN_DEF=$(R11_RESULTS)/6_final.def OWN_NETLIST=$(R11_RESULTS)/6_final.v \
+	OWN_POWER=$(R11_SIGNOFF_OUT)/power/instances.tsv OWN_CONFIG=signoff/$(TOP)_eco.toml \
+	RTL_FILES="$(R11_RTL_FILES)"
+
+.PHONY: eco-own-checks eco-views-check
+
+eco-own-checks:
+	$(MAKE) -k own-checks $(R11_OWN)
+
+# Read-back of the ECO's views
+eco-views-check:
+	$(MAKE) views-check VIEWS=$(R11_VIEWS) VIEWS_CHECK_DIR=$(BUILD)/views_check_r11
+
+# Pictures of the ECO's layout with its new cells marked, whole and around the register block
+R11_PICTURE_DIE := 0 0 189.54 120.42
+R11_PICTURE_CSR := 0 55 50 115
+
+.PHONY: eco-picture
+
+eco-picture: $(FLOW_DIR)/final_r11.png $(FLOW_DIR)/final_r11_csr.png
+
+r11_picture = LEQ_VARS=$(FLOW_VARS) LEQ_DEF=$(R11_RESULTS)/6_final.def LEQ_PICTURE=$(abspath $(1)) \
+	LEQ_PICTURE_MARK='u_csr.errors_*_eco' $(2) \
+	QT_QPA_PLATFORM=offscreen openroad -gui -no_init -exit flow/picture.tcl > $(basename $(1)).log 2>&1 && \
+	test -f $(1)
+
+$(FLOW_DIR)/final_r11.png: $(R11_RESULTS)/6_final.gds flow/picture.tcl
+	$(call r11_picture,$@,LEQ_PICTURE_AREA="$(R11_PICTURE_DIE)")
+
+$(FLOW_DIR)/final_r11_csr.png: $(R11_RESULTS)/6_final.gds flow/picture.tcl
+	$(call r11_picture,$@,LEQ_PICTURE_AREA="$(R11_PICTURE_CSR)")

@@ -3,6 +3,7 @@
 # Load the release 1.0 layout
 source $::env(LEQ_VARS)
 set ::env(RESULTS_DIR) $::env(LEQ_R11)
+source $::env(FLOW_HOME)/scripts/util.tcl
 read_db $::env(LEQ_BASE)/6_final.odb
 source $::env(FLOW_HOME)/scripts/read_liberty.tcl
 read_sdc $::env(LEQ_BASE)/6_final.sdc
@@ -20,6 +21,10 @@ proc report_state {stage} {
 }
 report_state before
 
+# Take the fillers out, so that the new cells find free sites
+remove_fillers
+global_route -start_incremental
+
 # Lock every cell of the 1.0 layout, so that only the new cells move
 set unchanged {}
 foreach inst [$block getInsts] {
@@ -28,10 +33,6 @@ foreach inst [$block getInsts] {
         lappend unchanged $inst
     }
 }
-
-# Take the fillers out, so that the new cells find free sites
-remove_fillers
-global_route -start_incremental
 
 # Net at a pin of a 1.0 cell
 proc pin_net {instance pin} {
@@ -52,14 +53,14 @@ proc register_inverted {name} {
     return [pin_net $name QN]
 }
 
-# New cell of the changed read logic, its output on a new net
+# New cell of the changed read logic, its output on a new net of the signal's name
 # The cell is placed at the centre of the pins that it joins; legalisation then finds free sites.
 set added {}
 set rewired {}
 proc add_cell {name master inputs} {
     global added rewired
     set block [ord::get_db_block]
-    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] "u_csr.$name"]
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] "u_csr.${name}_eco"]
     set output [odb::dbNet_create $block "u_csr.$name"]
     [$inst findITerm Y] connect $output
     set x 0
@@ -92,7 +93,7 @@ proc splice_data {register master name inputs} {
     lappend rewired $old
     set new [add_cell $name $master [concat $inputs [list B $old]]]
     $data connect $new
-    set inst [[ord::get_db_block] findInst "u_csr.$name"]
+    set inst [[ord::get_db_block] findInst "u_csr.${name}_eco"]
     $inst setLocation {*}[$flop getLocation]
     return $new
 }

@@ -16,4 +16,15 @@ foreach layer {M4 M5 M6 M7 M8 M9 V1 V2 V3 V4 V5 V6 V7 V8} {
     lappend options -display_option [list Layers/$layer false]
 }
 
+# Mark the cells of a later change, and frame them where an area is given
+if {[info exists ::env(LEQ_PICTURE_MARK)]} {
+    select -type Inst -name $::env(LEQ_PICTURE_MARK) -highlight 1
+    foreach layer {M1 M2 M3} {
+        lappend options -display_option [list Layers/$layer false]
+    }
+}
+if {[info exists ::env(LEQ_PICTURE_AREA)]} {
+    lappend options -area $::env(LEQ_PICTURE_AREA)
+}
+
 save_image -width 600 {*}$options $::env(LEQ_PICTURE)

@@ -41,8 +41,10 @@ write_sdc -no_timestamp $::env(LEQ_VIEWS)/${name}_$::env(LEQ_MODE).sdc
 puts "views: wrote the $::env(LEQ_MODE) constraints"
 
 # Write the abstract and the netlist once
+# Every layer that the block uses is obstructed whole, so that the chip routes nothing through
+# the block's gaps and a later change inside it keeps the abstract.
 if {$::env(LEQ_MODE) eq "func"} {
-    write_abstract_lef $::env(LEQ_VIEWS)/$name.lef
+    write_abstract_lef -bloat_occupied_layers $::env(LEQ_VIEWS)/$name.lef
     set physical {}
     foreach library [[ord::get_db] getLibs] {
         foreach master [$library getMasters] {

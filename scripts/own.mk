@@ -17,6 +17,7 @@ OWN_NETLIST ?= $(firstword $(wildcard $(OWN_ECO_RESULTS)/6_final.v $(RESULTS)/6_
 OWN_CHAINS ?= $(RESULTS)/scan_chains.txt
 OWN_POWER ?= $(BUILD)/signoff/$(TOP)/power/instances.tsv
 OWN_SDC ?= $(SDC_FUNC)
+OWN_CONFIG ?= signoff/$(TOP).toml
 
 OWN_LEFS := $(OWN_PLATFORM)/lef/asap7_tech_1x_201209.lef \
 	$(foreach flavor,R L SL,$(OWN_PLATFORM)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef) \
@@ -66,7 +67,7 @@ own-cells:
 	@mkdir -p $(OWN_DIR)/cells
 	@rm -f $(OWN_DIR)/cells/report.txt
 	timeout $(OWN_TIMEOUT) python3 scripts/cell_usage.py --def $(OWN_DEF) $(addprefix --lef ,$(OWN_LEFS)) \
-		--power $(OWN_POWER) --config signoff/$(TOP).toml --report $(OWN_DIR)/cells/report.txt
+		--power $(OWN_POWER) --config $(OWN_CONFIG) --report $(OWN_DIR)/cells/report.txt
 
 # Scan shift through every chain
 own-scan:
@@ -125,7 +126,7 @@ own-selftest-cells:
 	@rm -f $(OWN_DIR)/selftest/cells.txt
 	@echo "selftest: cell check with one SRAM under its power"
 	@$(call own_expect_miss,python3 scripts/cell_usage.py --def $(OWN_DEF) $(addprefix --lef ,$(OWN_LEFS)) \
-		--power $(OWN_CASES)/sram_power_low.tsv --config signoff/$(TOP).toml --report $(OWN_DIR)/selftest/cells.txt,$(OWN_DIR)/selftest/cells.txt,MISS SRAM g_source[2].u_bank.g_macro[1].u_sram.u_macro draws 2.100 mW, with 0.500 mW added 2.600 mW)
+		--power $(OWN_CASES)/sram_power_low.tsv --config $(OWN_CONFIG) --report $(OWN_DIR)/selftest/cells.txt,$(OWN_DIR)/selftest/cells.txt,MISS SRAM g_source[2].u_bank.g_macro[1].u_sram.u_macro draws 2.100 mW, with 0.500 mW added 2.600 mW)
 
 own-selftest-scan:
 	@mkdir -p $(OWN_DIR)/selftest

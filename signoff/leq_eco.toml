@@ -15,7 +15,7 @@ gds = "build/flow/results/asap7/leq/r11/6_final.gds"
 
 # Everything but the changed read logic stays as the release 1.0 layout has it
 [frozen]
-start = "build/flow/results/asap7/leq/eco/6_final.odb"
+start = "build/flow/results/asap7/leq/eco/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 except = []
 reason = "none yet"
