@@ -94,7 +94,8 @@ function:
 model-test:
 	python3 tests/test_model.py
 
-ci: function model-test bench bench-selftest depth4 formal place check-floorplan equiv early
+ci: function model-test bench bench-selftest depth4 formal place check-floorplan equiv early \
+	eco-function eco-model-test eco-layout eco-equiv
 
 # Stage inputs by content
 # Each stage lists its inputs' checksums in a file that is rewritten only when one of them
@@ -195,24 +196,31 @@ $(FLOW_DIR)/units.png: $(ECO_RESULTS)/6_final.gds flow/unit_picture.py
 		$(foreach lef,$(CELL_LEFS),--lef $(lef)) --plan $(PLAN_DIR)/floorplan.json \
 		--out $@ --summary $(FLOW_DIR)/units.txt
 
-# Sign-off from a clean build: every stage to GDS, the sign-off command, then the project's own checks
-# SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the main figures.
+# Sign-off from a clean build: both releases to GDS, the sign-off command on each, then the
+# project's own checks on each layout
+# Release 1.1 is the ECO of release 1.0, so one build gives both. SIGNOFF_FLAGS=--record renews
+# runs/signoff.csv after a change that moves the main figures.
 SIGNOFF_OUT := build/signoff/$(TOP)
 SIGNOFF_FLAGS ?=
 
 signoff:
 	$(MAKE) clean
-	$(MAKE) views picture units
+	$(MAKE) views picture units eco-synth eco-picture
 	status=0; \
+	echo "signoff: release 1.0"; \
 	signoff run signoff/$(TOP).toml $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) -q own-checks > /dev/null 2>&1; \
-	if [ $$? -ne 2 ]; then $(MAKE) -k own-checks || status=1; \
-	else echo "signoff: no own-checks target"; status=1; fi; \
+	$(MAKE) -k own-checks || status=1; \
 	$(MAKE) views-check || status=1; \
+	echo "signoff: release 1.1"; \
+	signoff run signoff/$(TOP)_eco.toml $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) eco-own-checks || status=1; \
+	$(MAKE) eco-views-check eco-abstract || status=1; \
+	echo "signoff: exit status $$status"; \
 	exit $$status
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR)/results $(FLOW_DIR)/logs $(FLOW_DIR)/reports $(FLOW_DIR)/objects \
-		$(PLAN_DIR) $(PLACED_DEF) $(PLACED_NETLIST) $(EQUIV_DIR) $(STAMPS) $(VIEWS)
+		$(PLAN_DIR) $(PLACED_DEF) $(PLACED_NETLIST) $(EQUIV_DIR) $(STAMPS) $(VIEWS) \
+		$(R11) $(R11_VIEWS)
 
 include eco/eco.mk

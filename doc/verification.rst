@@ -441,6 +441,175 @@ synchronizer cannot see. At the specification's 1.875 ns no buffer overflows,
 so the register's figure is not at stake there, but the ``registers`` run's
 exact count holds only at EB_DEPTH 8.
 
+ERRORS checks of release 1.1
+----------------------------
+
+Release 1.1 adds the read-only register ``ERRORS`` at 0x0C (Interface of the
+latency equalizer, section ERRORS, from release 1.1). The release 1.0
+testbench stays as it is in ``tb/leq_tb.sv``. Its checks of ``ERRORS`` are a
+patch, ``eco/tb.patch``, which ``make eco-sources`` applies together with the
+RTL and model patches to a copy under ``build/r11/src/``. ``make
+eco-function`` runs the sign-off command's design and testbench checks on that
+copy, and the command under Results of release 1.1 adds coverage and mutants.
+
+The scoreboard predicts ``ERRORS`` from the same counter ranges that a counter
+read is compared with, at the same point of the run. Bit n must be 1 when the
+range of error counter n lies above 0, and 0 when the range is exactly 0. It
+may take either value inside an open range, and the bits read then pin the
+ranges as a counter read does. Bits 31:28 must read 0, and a read or a write
+of 0x0C must give OKAY. Address 0x0C is no longer in the ``registers`` run's
+list of unmapped addresses, and 0x0E, which is not word-aligned, takes its
+place.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 14 66
+
+   * - Check
+     - Run
+     - What it shows
+   * - Full register check
+     - every run
+     - ``ERRORS`` is read with the other registers wherever a run compares
+       them all with the model, so every run that makes errors checks it
+       against its counters.
+   * - Each counter alone
+     - ``registers``
+     - At L 24 every counter is cleared. Each source then gets a parity
+       error, a missing return, the late return that the missing one leaves
+       owed, and a word with no slot, one at a time, and each lane gets an
+       overflow burst. After every step ``ERRORS`` must hold exactly the bits
+       of the counters counted so far, so each of the 28 bits must rise with
+       its own counter's first event. The counters are then cleared one at a
+       time in random order, with random data and strobes, and each clear
+       must drop exactly its own bit.
+   * - Writes with every counter set
+     - ``registers``
+     - Three writes of 0x0C (all ones, zero, random data and strobes) with
+       all 28 counters nonzero, then a full register check. No counter may
+       be cleared, ``LATENCY`` and ``SRC_EN`` must keep their values, and no
+       change may be pending.
+   * - Writes with a lane out
+     - ``registers``
+     - Two writes of 0x0C after a lane reset, one of them with 0x11, which
+       is a legal value of both settings. A drain point would let the lane
+       rejoin and hold ``req_ready`` low for JOIN_WAIT, so ``STATUS`` must
+       still show the lane out and ``req_ready`` must stay high.
+   * - Sampling point
+     - ``protocol``
+     - A return of source 4 written in its slot's due cycle, which counts in
+       ``LATE[4]``, at L 16 and L 17. Either ``ERRORS`` or ``LATE[4]`` is
+       read at each ``cfg_clk`` edge from 5 core cycles before the due cycle
+       to 7 after it, and bit 17 must agree with the counter read taken at
+       the same edge. The two latencies put the due cycle on both phases of
+       ``cfg_clk``. The check fails unless the counter reads both 0 and
+       nonzero in the sweep.
+
+The checks lengthen the ``registers`` run from 15 to 19 us of simulated time
+and the ``protocol`` run from 8 to 9 us. The other runs gain only their extra
+reads. The patched testbench passes all twelve runs on the patched RTL in
+Verilator and in the simulator, the latter with the macro read check on.
+
+Bad inputs
+~~~~~~~~~~
+
+The patched testbench must fail on the release 1.0 RTL, where 0x0C answers
+SLVERR. It does so in all twelve runs, in both simulators, at the first full
+register check of each run. The other inputs are faults made in a copy of the
+patched RTL. Each was tried in the ``registers`` and ``protocol`` runs in both
+simulators, with the same verdicts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 18 50
+
+   * - Input
+     - Runs that fail
+     - First mismatch
+   * - Release 1.0 RTL
+     - all twelve
+     - ``read of 0c: response 2, expected 0``
+   * - Bit 5 (``LATE[1]``) taken from ``MISS[1]``
+     - ``registers``
+     - ``ERRORS bit 5 (LATE[1]) reads 1, counter expected 0..0``
+   * - Bit 13 (``LATE[3]``) stuck at 0
+     - ``registers``, ``protocol``
+     - ``ERRORS bit 13 (LATE[3]) reads 0, counter expected 4..4``
+   * - Bit 28 set while ``PERR[0]`` is nonzero
+     - ``registers``
+     - ``ERRORS reads 10ffffff, bits 31:28 not 0``
+   * - A write of 0x0C also clears ``LATE[2]``
+     - ``registers``
+     - ``ERRORS bit 9 (LATE[2]) reads 0, counter expected 1..1``
+   * - A write of 0x0C forces a drain point
+     - ``registers``
+     - ``req_ready 0, expected 1``, four cycles after the first write
+   * - ``ERRORS`` taken from flags registered one core cycle after the
+       counters
+     - ``protocol``
+     - ``read 1 edges from the due cycle, ERRORS bit 17 is 0 but LATE[4] is
+       nonzero``
+
+The last fault passes the ``registers`` run, because every other read of
+``ERRORS`` comes after the counters have settled. Only the sampling sweep
+finds it.
+
+Results of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~
+
+The figures come from this command on the patched sources, run on 2026-12-26::
+
+    signoff run signoff/leq_eco.toml --only lock,design,bench,coverage,mutants
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1
+     - Release 1.0
+     - Bar
+   * - Runs passed
+     - 12 of 12
+     - 12 of 12
+     - all
+   * - Lines covered
+     - 460 of 460 (100%)
+     - 457 of 457 (100%)
+     - 90%
+   * - Branches covered
+     - 166 of 166 (100%)
+     - 164 of 164 (100%)
+     - 90%
+   * - Mutants caught, all modules
+     - 29 of 30 (96.7%), 2 more proved equivalent
+     - 29 of 30 (96.7%), 2 more proved equivalent
+     - 85%
+   * - Mutants caught, control logic
+     - 18 of 20 (90%)
+     - 18 of 20 (90%)
+     - 70%
+   * - Time of the twelve runs
+     - 10.0 s
+     - 12.0 s
+     -
+
+The survivors are mutants 29, 95 and 107, at the same lines as in release 1.0,
+and they are answered under Surviving mutants. The draw has no mutant in the
+``ERRORS`` logic. A second draw (``--seed 2``) was run for review. Its one
+mutant in the ``ERRORS`` logic, the comparison ``counter[n] != '0`` of the
+read data stuck at 1, was caught by the ``handshake`` run. Its four survivors
+lie in release 1.0 logic (a source writer's write enable, the reset of the AXI
+read data, a slot state wrap flag, and one counter's clear in the cycle of an
+event) and are not answered here.
+
+These cases are not checked:
+
+* ``ERRORS`` with a saturated counter. No run comes near 0xFFFF.
+* The sampling point of bits other than bit 17. The other bits are compared
+  with their counters only after the counters have settled.
+* An ``ERRORS`` read in flight together with a counter write, since the AXI
+  master never has a read and a write in flight at once.
+
 Own checks of the layout
 ------------------------
 

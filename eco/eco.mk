@@ -3,7 +3,7 @@
 
 R11 := $(BUILD)/r11
 R11_SRC := $(R11)/src
-R11_PATCHES := $(wildcard eco/rtl.patch eco/model.patch eco/tb.patch)
+R11_PATCHES := eco/rtl.patch eco/model.patch eco/tb.patch
 R11_RTL_FILES := $(addprefix $(R11_SRC)/,$(RTL_FILES))
 R11_SYNTH_DIR := $(R11)/synth
 R11_NETLIST := $(R11_SYNTH_DIR)/$(TOP).v
@@ -41,9 +41,9 @@ $(R11_NETLIST): $(R11_SRC)/applied $(SDC_FUNC) tools/synth.tcl
 eco-model-test: $(R11_SRC)/applied
 	cd $(R11_SRC) && python3 tests/test_model.py
 
-# Design, testbench, coverage and mutants of the patched sources by the sign-off command
+# Design and testbench of the patched sources by the sign-off command
 eco-function: $(R11_SRC)/applied
-	signoff run signoff/$(TOP)_eco.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/eco_function
+	signoff run signoff/$(TOP)_eco.toml --only lock,design,bench --out $(BUILD)/signoff/eco_function
 
 # Functional ECO on the routed 1.0 database, saved as a flow variant of its own
 # Its database takes the place of the fill step's, and the flow's final steps then run on it.
