@@ -75,11 +75,27 @@ views: $(R11_VIEWS)/$(TOP).gds
 $(R11_VIEWS)/$(TOP).gds: $(R11_RESULTS)/6_final.gds flow/views.tcl $(SDC_FUNC) constraints/shift.sdc
 	$(call write_views,$(R11_RESULTS),$(R11_VIEWS))
 
-# Abstracts of both releases compared byte for byte
+# Abstracts of both releases compared byte for byte: release 1.0's, release 1.1's
+abstract_compare = echo "views: release 1.0 abstract $$(sha256sum < $(1) | cut -c1-16), release 1.1 abstract $$(sha256sum < $(2) | cut -c1-16)"; \
+	if cmp -s $(1) $(2); then echo "views: the release 1.1 abstract equals release 1.0's"; \
+	else echo "MISS the release 1.1 abstract differs from release 1.0's"; diff $(1) $(2) | head -20; exit 1; fi
+
+.PHONY: eco-abstract-selftest
+
 eco-abstract: $(VIEWS)/$(TOP).gds $(R11_VIEWS)/$(TOP).gds
-	@echo "views: release 1.0 abstract $$(sha256sum < $(VIEWS)/$(TOP).lef | cut -c1-16), release 1.1 abstract $$(sha256sum < $(R11_VIEWS)/$(TOP).lef | cut -c1-16)"
-	@if cmp -s $(VIEWS)/$(TOP).lef $(R11_VIEWS)/$(TOP).lef; then echo "views: the release 1.1 abstract equals release 1.0's"; \
-	else echo "MISS the release 1.1 abstract differs from release 1.0's"; diff $(VIEWS)/$(TOP).lef $(R11_VIEWS)/$(TOP).lef | head -20; exit 1; fi
+	@$(call abstract_compare,$(VIEWS)/$(TOP).lef,$(R11_VIEWS)/$(TOP).lef)
+
+# The comparison on an abstract with the first pin shape moved by one track, where it must fail
+eco-abstract-selftest: $(R11_VIEWS)/$(TOP).gds
+	@mkdir -p $(R11)/selftest
+	@awk '!moved && $$1 == "RECT" { $$2 = $$2 + 0.144; $$4 = $$4 + 0.144; moved = 1 } { print }' \
+		$(R11_VIEWS)/$(TOP).lef > $(R11)/selftest/$(TOP).lef
+	@echo "selftest: abstract comparison with one pin shape moved"
+	@status=0; ( $(call abstract_compare,$(VIEWS)/$(TOP).lef,$(R11)/selftest/$(TOP).lef) ) > $(R11)/selftest/abstract.txt || status=$$?; \
+	cat $(R11)/selftest/abstract.txt; \
+	if [ $$status -ne 1 ] || ! grep -q "^MISS the release 1.1 abstract differs" $(R11)/selftest/abstract.txt; then \
+		echo "selftest: FAIL, the comparison passed"; exit 1; fi; \
+	echo "selftest: the comparison failed on the moved pin, as expected"
 
 # Own checks on the ECO's layout and netlist, with the power of the ECO's sign-off run
 R11_OWN := OWN_DIR=$(BUILD)/own_r11 OWN_DEF=$(R11_RESULTS)/6_final.def OWN_NETLIST=$(R11_RESULTS)/6_final.v \

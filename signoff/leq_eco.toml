@@ -13,12 +13,15 @@ synth = "build/r11/synth/leq.v"
 def = "build/flow/results/asap7/leq/r11/6_final.def"
 gds = "build/flow/results/asap7/leq/r11/6_final.gds"
 
-# Everything but the changed read logic stays as the release 1.0 layout has it
+# Everything stays as the release 1.0 layout has it
+# The ECO adds the cells of the changed read logic in u_csr (u_csr.errors_*_eco), which the
+# start layout does not have, and leaves every 1.0 cell in its place, the old read logic too.
+# So no cell needs an exception.
 [frozen]
 start = "build/flow/results/asap7/leq/eco/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 except = []
-reason = "none yet"
+reason = "no cell of the 1.0 layout is moved, resized or removed"
 
 [[mode]]
 name = "func"
