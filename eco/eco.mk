@@ -49,12 +49,17 @@ eco-function: $(R11_SRC)/applied
 # Its database takes the place of the fill step's, and the flow's final steps then run on it.
 eco-layout: $(R11_RESULTS)/6_final.gds
 
-$(STAMPS)/r11_layout.sha: flow/errors_eco.tcl
+$(STAMPS)/r11_layout.sha: flow/errors_eco.tcl flow/errors_shift.tcl constraints/shift.sdc
 
 $(R11_RESULTS)/6_1_fill.odb: $(ECO_RESULTS)/6_final.gds $(STAMPS)/r11_layout.sha
 	rm -rf $(R11_RESULTS) && mkdir -p $(R11_RESULTS) $(R11_LOGS)
 	LEQ_BASE=$(ECO_RESULTS) LEQ_R11=$(R11_RESULTS) LEQ_VARS=$(FLOW_VARS) \
 	$(PNR) flow/errors_eco.tcl 2>&1 | tee $(R11_LOGS)/6_0_errors.log; test $${PIPESTATUS[0]} -eq 0
+	for corner in slow fast; do \
+		LEQ_R11=$(R11_RESULTS) LEQ_VARS=$(FLOW_VARS) LEQ_SHIFT_SDC=$(CURDIR)/constraints/shift.sdc LEQ_CORNER=$$corner \
+		$(PNR) flow/errors_shift.tcl > $(R11_LOGS)/6_0_errors_shift_$$corner.log 2>&1; status=$$?; \
+		grep "^errors eco" $(R11_LOGS)/6_0_errors_shift_$$corner.log; [ $$status -eq 0 ] || exit 1; \
+	done
 
 $(R11_RESULTS)/6_final.gds: $(R11_RESULTS)/6_1_fill.odb
 	cp $(R11_RESULTS)/6_1_fill.sdc $(R11_RESULTS)/6_final.sdc

@@ -56,12 +56,14 @@ proc register_inverted {name} {
 # New cell of the changed read logic, its output on a new net of the signal's name
 # The cell is placed at the centre of the pins that it joins; legalisation then finds free sites.
 set added {}
+set created {}
 set rewired {}
 proc add_cell {name master inputs} {
-    global added rewired
+    global added created rewired
     set block [ord::get_db_block]
     set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] "u_csr.${name}_eco"]
     set output [odb::dbNet_create $block "u_csr.$name"]
+    lappend created $output
     [$inst findITerm Y] connect $output
     set x 0
     set y 0
@@ -157,7 +159,13 @@ set write_errors [add_cell errors_write AND4x1_ASAP7_75t_R [list \
     A $write_both B $write_word C $write_upper D $write_lower]]
 set write_mapped [add_cell errors_write_mapped INVx1_ASAP7_75t_R [list A $write_errors]]
 splice_data {u_csr.axil_bresp[1]$_DFFE_PP_} AND2x2_ASAP7_75t_R errors_write_response [list A $write_mapped]
-puts "errors eco: [llength $added] cells added, [llength [lsort -unique $rewired]] 1.0 nets reconnected"
+set reconnected 0
+foreach net [lsort -unique $rewired] {
+    if {$net ni $created} {
+        incr reconnected
+    }
+}
+puts "errors eco: [llength $added] cells and [llength $created] nets added, $reconnected 1.0 nets reconnected"
 
 # Legalise the new cells in free sites beside their places
 detailed_placement
@@ -178,6 +186,30 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 report_state after
+
+# Repair what the change broke in the functional mode, and route the repairs
+# The new logic lies between registers, so the repair steps run only where something fails.
+set broken [expr {[worst_slack -max] < 0 || [worst_slack -min] < 0 \
+    || [sta::max_slew_check_slack] < 0 || [sta::max_capacitance_check_slack] < 0}]
+if {$broken} {
+    remove_fillers
+    global_route -start_incremental
+    repair_design
+    repair_timing -setup -setup_margin 0
+    repair_timing -hold -hold_margin [expr {$::env(HOLD_SLACK_MARGIN) / 2.0}]
+    detailed_placement
+    global_route -end_incremental
+    detailed_route -output_drc $::env(LEQ_R11)/6_0_errors_repair_drc.rpt \
+        -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+    filler_placement $::env(FILL_CELLS)
+    global_connect
+    check_placement -verbose
+    report_state repaired
+    file copy -force $::env(LEQ_R11)/6_0_errors_repaired.spef $::env(LEQ_R11)/6_0_errors_final.spef
+} else {
+    puts "errors eco: nothing to repair in the functional mode"
+    file copy -force $::env(LEQ_R11)/6_0_errors_after.spef $::env(LEQ_R11)/6_0_errors_final.spef
+}
 
 write_db $::env(LEQ_R11)/6_1_fill.odb
 write_sdc -no_timestamp $::env(LEQ_R11)/6_1_fill.sdc
