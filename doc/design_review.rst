@@ -197,6 +197,18 @@ and its records.
        the same cycle, and the specification states that a wait is never cut
        short.
      - testbench run ``protocol``; Murphi cases 3, 4 and 5
+   * - P8
+     - The release 1.0 abstract obstructed the block shape by shape on every
+       layer. Any change inside the block, such as the release 1.1 ECO,
+       changes such an abstract (several hundred obstruction shapes differed),
+       and it shows the chip gaps between the block's wires that the
+       integration notes already tell it not to route through.
+     - medium
+     - The abstract obstructs every layer that the block uses whole. Its
+       outline, pins and supply pins are byte for byte those of the abstract
+       of run L16, and the release 1.1 abstract equals the release 1.0 one.
+     - ``make eco-abstract`` in ``make signoff``; it fails on an abstract
+       with one pin shape moved (``eco-abstract-selftest``)
    * - C1
      - The own SRAM power check held each SRAM's workload power to 4 mW. A
        lane is named by at most every second key, so a lane SRAM draws about

@@ -90,7 +90,7 @@ Runs
 ----
 
 The runs are listed in ``design.json`` under ``bench.plusargs``. Times are
-from the sign-off run of 2026-12-25 described under Results, on one thread
+from the sign-off run of 2026-12-26 described under Results, on one thread
 each.
 
 .. list-table::
@@ -105,61 +105,63 @@ each.
      - One key in and one result out per cycle at L 64 for 12,000 cycles,
        each lane named by every second key. Prints the throughput figure.
      - 12 us
-     - 1.0 s
+     - 0.6 s
    * - ``+test=drift``
      - Lane returns at the deadline, at the late point and inside the window,
        at L 64, 22, 120, 40 and 90, with drifting lane clocks.
      - 26 us
-     - 1.8 s
+     - 1.4 s
    * - ``+test=latency``
      - Back-to-back keys at L 16 and L 120, returns 1 to 200 cycles late,
        every latency from 16 to 120 on both sides of the table deadline,
        slack against known arrival times, latency writes in flight.
      - 23 us
-     - 1.7 s
+     - 1.4 s
    * - ``+test=sparse``
      - First keys after a core reset skipping each source, sparse masks, two
        sources writing one slot in a cycle, keys naming no source, returns
-       with no slot, missing returns realigned by resets and disables.
-     - 12 us
-     - 1.2 s
+       with no slot, idle table ports named again at every slot of the ring,
+       missing returns realigned by resets and disables.
+     - 13 us
+     - 0.9 s
    * - ``+test=resets``
      - Each reset alone and all together in mid-traffic, at the minimum
        length and longer, then the first key after it.
      - 26 us
-     - 1.4 s
+     - 1.2 s
    * - ``+test=handshake``
      - Resets in each phase of an AXI transfer, of the intake handshake, of a
        lane word crossing and of a settings transfer into the core. Table
        words on every edge across a core reset.
      - 12 us
-     - 0.7 s
+     - 0.6 s
    * - ``+test=drain``
      - Late returns across a drain point, returns in the due cycle, lane
        resets just before a core edge and while the lane is disabled, keys
        right after a lane joins, settings writes with keys in flight.
      - 11 us
-     - 0.7 s
+     - 0.6 s
    * - ``+test=registers``
      - Reset values, unmapped addresses, responses, strobes, address and data
        order, overlapped requests, counter clears, lane buffer overflow, OVFL
-       across lane and core resets, slack reads, disabled sources.
-     - 15 us
-     - 1.0 s
+       across lane and core resets, slack reads, MISS clears in the middle of
+       a run of releases, disabled sources.
+     - 16 us
+     - 0.9 s
    * - ``+test=protocol``
      - The cases of the slot protocol model check, a return meeting its own
        release, a return 200 cycles late while its slot is reused at L 120,
        lane resets with returns owed.
      - 8 us
-     - 0.4 s
+     - 0.5 s
    * - ``+test=random +seed=1`` to ``+seed=3``
      - Twenty rounds of random traffic, each ending in a random reset,
        settings write or full register check.
-     - 20 us each
-     - 1.1 to 1.3 s
+     - 20 to 21 us
+     - 1.1 s each
 
-All twelve runs took 7.8 s together. With the result counters and the lane
-phase report added they took 12.0 s in the run under Results.
+All twelve runs took 11.4 s together in the run under Results, with a
+second sign-off run on the same machine.
 The ``drift`` run also serves the specification's run with random start
 phases and a full period of drift (see Phase and drift).
 
@@ -211,9 +213,9 @@ kept under ``build/bench/``. The times are wall times on this machine.
 Results
 -------
 
-The figures below come from this command, run on 2026-12-25 after the result
-counters, the lane phase report and the macro read check were added, with its
-output in a working folder::
+The figures below come from this command, run on 2026-12-26 after the checks
+for the second mutant draw were added (see Second draw), with two cores and
+its output in a working folder::
 
     signoff run signoff/leq.toml --only lock,design,bench,coverage,mutants
 
@@ -242,10 +244,12 @@ output in a working folder::
      - 1,066.7 M keys/s
      - one key per cycle
 
-The earlier runs, before the OVFL check of the ``registers`` run and before
-the additions above, gave the same figures and the same three survivors. The
-sign-off runs do not compile the macro read monitor in, and they take no
-proof, so all three still count as survivors there. Each is answered below.
+The runs before these checks, and the earlier ones before the OVFL check of
+the ``registers`` run and the macro read check, gave the same figures and the
+same three survivors. The sign-off runs do not compile the macro read monitor
+in, and they take no proof, so all three still count as survivors there. Each
+is answered below. The survivors of a second draw are answered under Second
+draw.
 
 Surviving mutants
 -----------------
@@ -306,6 +310,178 @@ dropped during a short reset move the mutant's toggle, and its core side,
 already out of reset, counts the change. The ``registers`` run shows the other
 direction at a 3-cycle reset, where the RTL counts its own clear (OVFL[0]
 reads 14, expected 13).
+
+Second draw
+~~~~~~~~~~~
+
+A second draw of mutants was run for review, with ``--seed 2`` added to the
+command under Results. Before the checks below, it left four survivors on the
+release 1.1 sources, all in release 1.0 logic. The draw on the release 1.0
+sources holds the same mutants but one, these four among them. The table gives
+the numbers and lines of the release 1.1 draw. In the release 1.0 draw mutant 16
+is number 15, at ``rtl/leq_csr.sv:262``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 36 20 36
+
+   * - Mutant
+     - Change
+     - Seen at the ports
+     - Answer
+   * - 0
+     - ``rtl/leq_source_writer.sv:55``, source 3: the bank write enable
+       ``write_valid`` stuck at 1
+     - no
+     - equal to the RTL, argued below
+   * - 16
+     - ``rtl/leq_csr.sv:263``: ``axil_rdata`` no longer cleared by the
+       ``cfg_clk`` domain's reset
+     - only while ``axil_rvalid`` is low
+     - equal at the ports as the specification states them, argued below;
+       the own reset check fails on it
+   * - 95
+     - ``rtl/leq_slot_state.sv:174``, source 5: ``alloc_wraps`` read as 0
+       where a parked pointer takes a new allocation
+     - yes
+     - caught by a new check in the ``sparse`` run
+   * - 100
+     - ``rtl/leq_csr.sv:333``, ``MISS[2]``: an event in the cycle of a clear
+       is added to the old count
+     - yes
+     - caught by a new check in the ``registers`` run
+
+Mutant 95 of the second draw. When table port 1 has no slot pending, its
+pointer parks on the slot that the next key naming it takes. If that is the
+last slot of the ring, the mutant fails to note that the allocation pointer
+has wrapped below the pointer. A second key that names the port and is taken
+before the first key's return is then lost when that return arrives. The
+pointer moves to the allocation pointer instead of the second key's slot, so
+the second key's return counts in ``UNEXP[5]``, and its result reports a hit
+with the stale row of an earlier key. The ``sparse`` run now sends 128 rounds
+of seven keys. The first two keys of a round name both table ports, whose
+returns come 4 cycles after each key, and the other five name one lane or no
+source, so both ports have nothing pending when the next round starts. Seven
+has no common factor with 128, so the first key of one round takes the last
+slot wherever the ring stands, which the ports do not show. The second key's
+table 0 word fails parity, so that its result carries table 1's data. On a
+copy of the RTL with the mutant the run fails at the same point in the
+simulator and in Verilator (built without assertions, as the sign-off
+command builds its mutants)::
+
+    [8646219] MISMATCH cycle 9220: key 730d8f: res_data 9cde1280ab222726d02fac9a6ca854cb, expected 5afa226e82aa77e92686a9d9bc157bea
+    [10871141] MISMATCH cycle 11593: UNEXP[5] reads 2, expected 1..1
+
+The slot state's own assertion on the wrap flag fires too in the project's
+runs. The release 1.0 testbench's ``drift`` and ``latency`` runs also fail on
+this mutant, because their traffic happens to meet the case. The ``ERRORS``
+reads of the patched testbench shift that traffic, which is why the mutant
+survived the release 1.1 draw.
+
+Mutant 100. When a write clears ``MISS[2]`` in the core cycle in which a
+release counts in it, the mutant adds the event to the old count. The
+specification counts such an event after the clear. The ``registers`` run now
+clears each MISS counter in the middle of a run of releases that all count in
+it. At L 16, runs of 16 back-to-back keys name all six sources, and every
+return comes 4 cycles after the late point, so each key adds one to every
+MISS counter and, with its late return, one to every LATE counter. The first
+run fills the counters. Each of the six that follow clears one MISS counter
+with a write whose clear falls near the eighth release. The specification
+does not say in which cycle from the due cycle to the result cycle a release
+counts. So the counter must read at least the number of keys whose due cycle
+is at or after the cycle before the clear's edge, and at most the number whose
+result cycle is (4 to 9 here). A counter that keeps its old count reads at
+least 16 more. On a copy of the RTL with the mutant the run fails in both
+simulators with::
+
+    [12494891] MISMATCH cycle 13325: MISS[2] reads 64, expected 4..9
+
+Every other counter clear of the testbench is written with no key in flight,
+which is why no run met the case before.
+
+Mutant 0. The mutant writes source 3's bank at every core edge instead of only
+after a claim. Its write register takes the pointer's slot and the source's
+word in every cycle, so the extra write at edge *e* goes to the row that the
+pointer held in cycle *e* - 2. A row of source 3 reaches a port only when a
+release reports a hit or a parity error for source 3. That needs the source
+live in the slot's due cycle D and the slot not pending at the pointer then.
+While the source is live, the pointer leaves a pending slot only by a claim or
+by the release of that slot, which reports a miss. So the slot S was claimed
+in some cycle c before D, its own write reaches the macro at edge c + 2, no
+later than D + 1, and the macro reads the row at edge D + 2. From cycle c + 1
+on the pointer lies after S. It moves only forward, to a named slot after it
+or to the allocation pointer, which is never a slot in flight (the
+``accounting`` part of the ``source_out`` proof), and it cannot come back to S
+before the release has passed S. No extra write therefore reaches row S from
+edge c + 3 to edge D + 2. Every other extra write goes to a row whose next
+read reports a miss for source 3, or which a claim rewrites whole (all 152
+bits) before its read. The release uses a row only for a source that hits or
+fails parity, so no output changes. The mutant only keeps the write clock of
+the source's three macros running, which costs power. The slot state's
+assertion that the pointer stays between the release and allocation pointers
+holds in every run of the testbench.
+
+Mutant 16. The mutant keeps ``axil_rdata`` through a ``cfg_rst_n`` reset,
+where the RTL clears it. The specification gives the read data only with
+``axil_rvalid`` high (see Registers in Interface of the latency equalizer),
+and no value while it is low. In both designs ``axil_rdata`` is loaded from
+the same read word at the edge that raises ``axil_rvalid`` and held while
+``axil_rvalid`` stays high. The reset clears ``axil_rvalid`` and the pending
+read in both, so after it ``axil_rvalid`` rises again only with a fresh load.
+By induction over the ``cfg_clk`` edges, ``axil_rdata`` is the same in both
+designs whenever ``axil_rvalid`` is high. No check written from the
+specification can catch the mutant, and the sign-off command, which compares
+every output in every cycle, keeps it as a survivor. The RTL clears the read
+data so that no output is unknown after reset, and the own reset check
+(``own-reset``) holds it to that. On a copy of the RTL with the mutant the
+four-state run fails::
+
+    reset-x: axil_rdata is unknown at 19.698 ns
+    axil_rdata: unknown in 266 samples, first at 19.698 ns
+
+The RTL passes the same run with no output unknown in 488 samples.
+
+The function checks were run again on 2026-12-26 with the new checks, on both
+releases and both draws, two at a time with two cores each. Every run passed
+its twelve bench runs, coverage stayed at 100% of lines and branches, and the
+survivors left are answered above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 22 22 16 16
+
+   * - Release and draw
+     - Mutants caught, all modules
+     - Mutants caught, control logic
+     - Survivors
+     - Wall time
+   * - 1.0, first draw
+     - 29 of 30, 2 more proved equivalent
+     - 18 of 20
+     - 29, 95, 107
+     - 4 min 47 s
+   * - 1.1, first draw
+     - 29 of 30, 2 more proved equivalent
+     - 18 of 20
+     - 29, 95, 107
+     - 5 min 16 s
+   * - 1.0, ``--seed 2``
+     - 28 of 30
+     - 20 of 20
+     - 0, 15
+     - 3 min 36 s
+   * - 1.1, ``--seed 2``
+     - 28 of 30 (28 before the new checks)
+     - 20 of 20 (18 before)
+     - 0, 16
+     - 4 min 1 s
+
+The new checks take 0.9 us of simulated time in the ``sparse`` run (12.4 to
+13.3 us in release 1.0, 12.5 to 13.4 us with the ``ERRORS`` checks) and 0.4 us
+in the ``registers`` run. The random latencies drawn after them change, so the
+``registers`` run as a whole goes from 15.4 to 16.1 us in release 1.0 and from
+19.0 to 19.1 us in release 1.1. Both checks pass on the RTL of both releases
+in both simulators, and ``make bench`` passes all twelve runs.
 
 Formal proofs
 -------------
@@ -505,7 +681,7 @@ place.
        ``cfg_clk``. The check fails unless the counter reads both 0 and
        nonzero in the sweep.
 
-The checks lengthen the ``registers`` run from 15 to 19 us of simulated time
+The checks lengthen the ``registers`` run from 16 to 19 us of simulated time
 and the ``protocol`` run from 8 to 9 us. The other runs gain only their extra
 reads. The patched testbench passes all twelve runs on the patched RTL in
 Verilator and in the simulator, the latter with the macro read check on.
@@ -557,7 +733,8 @@ finds it.
 Results of release 1.1
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The figures come from this command on the patched sources, run on 2026-12-26::
+The figures come from this command on the patched sources, run on 2026-12-26
+beside the release 1.0 run under Results::
 
     signoff run signoff/leq_eco.toml --only lock,design,bench,coverage,mutants
 
@@ -589,18 +766,16 @@ The figures come from this command on the patched sources, run on 2026-12-26::
      - 18 of 20 (90%)
      - 70%
    * - Time of the twelve runs
-     - 10.0 s
-     - 12.0 s
+     - 10.5 s
+     - 11.4 s
      -
 
 The survivors are mutants 29, 95 and 107, at the same lines as in release 1.0,
 and they are answered under Surviving mutants. The draw has no mutant in the
 ``ERRORS`` logic. A second draw (``--seed 2``) was run for review. Its one
 mutant in the ``ERRORS`` logic, the comparison ``counter[n] != '0`` of the
-read data stuck at 1, was caught by the ``handshake`` run. Its four survivors
-lie in release 1.0 logic (a source writer's write enable, the reset of the AXI
-read data, a slot state wrap flag, and one counter's clear in the cycle of an
-event) and are not answered here.
+read data stuck at 1, was caught by the ``handshake`` run. Its survivors lie
+in release 1.0 logic and are answered under Second draw.
 
 These cases are not checked:
 
@@ -738,6 +913,10 @@ What is not checked
 * Netlists. The runs recorded here are on the RTL alone.
 * The macro read check in the sign-off runs, which build the testbench
   without the monitor. Mutant 107 therefore still counts as a survivor there.
+* ``axil_rdata`` while ``axil_rvalid`` is low, to which the specification
+  gives no value. Mutant 16 of the second draw therefore stays a survivor.
+* A counter clear in the cycle of an event, other than for the six MISS
+  counters.
 * In the proofs, metastability. A synchronizer flop takes the value before or
   after a change according to the order of the edges, and nothing else.
 * In the ``source_out`` proof, the lanes, whose invariant is different, and the

@@ -9,7 +9,7 @@
  
    // Return kinds
    localparam int RET_MISSING = 0;
-@@ -1490,7 +1492,7 @@
+@@ -1491,7 +1493,7 @@
  
    function automatic bit address_mapped(logic [7:0] address);
      if (address[1:0] != 0) return 0;
@@ -18,7 +18,7 @@
      if (address >= 8'h10 && address <= 8'h24) return 1;
      if (address >= 8'h40 && address <= 8'hAC) return 1;
      return 0;
-@@ -1534,6 +1536,16 @@
+@@ -1535,6 +1537,16 @@
      end
    endfunction
  
@@ -35,7 +35,7 @@
    function automatic void check_status(logic [31:0] value);
      logic [31:0] expected;
      logic [31:0] mask;
-@@ -1552,6 +1564,34 @@
+@@ -1553,6 +1565,34 @@
        mismatch($sformatf("STATUS %h, expected %h under mask %h", value, expected, mask));
    endfunction
  
@@ -70,7 +70,7 @@
    function automatic void check_read(logic [7:0] address, logic [31:0] value, logic [1:0] response);
      logic [1:0] expected_response;
      expected_response = address_mapped(address) ? 2'd0 : 2'd2;
-@@ -1566,6 +1606,8 @@
+@@ -1567,6 +1607,8 @@
        if (value !== 32'(reg_src_en)) mismatch($sformatf("SRC_EN reads %h, expected %h", value, reg_src_en));
      end else if (address == 8'h08) begin
        check_status(value);
@@ -79,7 +79,7 @@
      end else if (address >= 8'h10 && address <= 8'h24) begin
        int source;
        source = (int'(address) - 'h10) / 4;
-@@ -1602,6 +1644,7 @@
+@@ -1603,6 +1645,7 @@
  
    bit axi_stress = 0;
    int axi_address_edges = 0;
@@ -87,7 +87,7 @@
  
    task automatic cfg_tick();
      @(negedge core_clk);
-@@ -1777,6 +1820,7 @@
+@@ -1779,6 +1822,7 @@
        if (axil_arvalid && axil_arready === 1'b1) begin
          taken = 1;
          taken_tick = tick + 1;
@@ -95,7 +95,7 @@
        end
        tick++;
        if (tick > 400) begin
-@@ -2116,6 +2160,7 @@
+@@ -2118,6 +2162,7 @@
        check_register(8'h00);
        check_register(8'h04);
        check_register(8'h08);
@@ -103,7 +103,7 @@
        for (int s = 0; s < SOURCES; s++) check_register(8'(8'h10 + 4 * s));
        for (int s = 0; s < SOURCES; s++)
          for (int kind = 0; kind < 4; kind++) check_register(8'(8'h40 + 16 * s + 4 * kind));
-@@ -2700,9 +2745,169 @@
+@@ -2771,9 +2816,169 @@
        if (lane_drops[n] % 2 == 0) mismatch($sformatf("testbench: no odd drop count on lane %0d", n));
      endtask
  
@@ -274,7 +274,7 @@
        int bad_latency [5] = '{0, 15, 121, 127, 8};
        int latency;
  
-@@ -2843,6 +3048,11 @@
+@@ -2917,6 +3122,11 @@
        end
        apply_settings(64, 6'h3F);
        check_registers();
@@ -286,7 +286,7 @@
      endtask
  
      // Directed protocol cases: returns meeting their release, slot reuse, lane resets
-@@ -2949,6 +3159,7 @@
+@@ -3023,6 +3233,7 @@
        logic [5:0][15:0] bad;
        for (int s = 0; s < SOURCES; s++) bad[s] = '0;
        model_check_cases();

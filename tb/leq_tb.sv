@@ -437,6 +437,7 @@ module leq_tb;
     logic [3:0] strobe;
   } write_note_t;
   write_note_t write_notes [$];
+  int write_taken_edge = -1;
 
   function automatic void add_rule(int first, int last, int value);
     rule_first.push_back(first);
@@ -1662,6 +1663,7 @@ module leq_tb;
         note.data = data;
         note.strobe = strobe;
         write_notes.push_back(note);
+        write_taken_edge = note.edge_index;
       end
       tick++;
       if (tick > 400) begin
@@ -2412,6 +2414,27 @@ module leq_tb;
       for (int s = 0; s < SOURCES; s++) block_until[s] = -1;
       check_registers();
 
+      // Rounds of seven keys step the first key of a round through all 128 slots, so one of them
+      // takes the last slot of the ring while both table ports have nothing pending. The second
+      // key's table 0 word fails parity, so that its result shows table 1's data.
+      progress("table ports idle at every slot of the ring, then named again before their first return");
+      for (int round = 0; round < SLOTS; round++) begin
+        for (int s = 0; s < SOURCES; s++) begin
+          kind[s] = 4'(RET_DELAY);
+          param[s] = 16'(4);
+          bad[s] = '0;
+        end
+        push_key_each(6'h30, kind, param, bad);
+        bad[4] = 16'(1) << (round % 16);
+        push_key_each(6'h30, kind, param, bad);
+        push_key(6'h00, RET_DELAY, 2);
+        push_key(6'(1) << (round % LANES), RET_DELAY, 6);
+        push_key(6'h00, RET_DELAY, 2);
+        push_key(6'h00, RET_DELAY, 2);
+        push_key(6'h00, RET_DELAY, 2);
+      end
+      wait_quiet();
+
       progress("missing returns, then a lane reset and a table disable to realign");
       mask_style = MASK_RANDOM;
       set_mix(0, 0, 0, 0, 0, 8);
@@ -2668,6 +2691,54 @@ module leq_tb;
       check_registers();
     endtask
 
+    // Clear each MISS counter in the middle of a run of releases that all count in it. Events
+    // from the clear's own cycle on are counted after the clear, so the counter must then hold
+    // only those, however much it held before.
+    task miss_clear_runs();
+      localparam int RUN = 16;
+      apply_settings(16, 6'h3F);
+      for (int step = 0; step <= SOURCES; step++) begin
+        int first;
+        int source;
+        int clear_edge;
+        int low;
+        int high;
+
+        // send a run of keys whose returns all come late; the first run only fills the counters
+        first = next_seq;
+        for (int i = 0; i < RUN; i++) push_key(6'h3F, RET_LATE, 4);
+        wait_key(first);
+        if (step == 0) begin
+          wait_quiet(4);
+          continue;
+        end
+
+        // aim the clear at the middle of the run's releases
+        source = step - 1;
+        while (core_edge < slot_result[first % RING] + RUN / 2 - 5) cycles(1);
+        axi_wait(axi_start(1, 8'(8'h48 + 16 * source), random32(), 4'(random32()), 0, 0, 0));
+        if (!axi_completed || axi_response !== 2'd0) mismatch($sformatf("MISS[%0d] clear refused", source));
+
+        // the write takes effect one cfg_clk cycle after both halves are taken, and clears one core edge later
+        clear_edge = write_taken_edge + 3;
+        wait_quiet(4);
+
+        // a release counts from its due cycle to its result cycle, so the count is a range
+        low = 0;
+        high = 0;
+        for (int i = 0; i < RUN; i++) begin
+          if (slot_due[(first + i) % RING] >= clear_edge - 1) low++;
+          if (slot_result[(first + i) % RING] >= clear_edge - 1) high++;
+        end
+        progress($sformatf("MISS[%0d] cleared at edge %0d, inside a run of releases from edge %0d: %0d to %0d after it",
+                           source, clear_edge, slot_due[first % RING], low, high));
+        if (low < 1 || high > RUN - 1) mismatch("testbench: the counter clear missed the run of releases");
+        count_low[MISS][source] = low;
+        count_high[MISS][source] = high;
+        check_register(8'(8'h48 + 16 * source));
+      end
+    endtask
+
     // Run a burst on one lane and check that every word went to UNEXP or OVFL
     task lane_burst(int n, int edges);
       logic [31:0] unexpected;
@@ -2828,6 +2899,9 @@ module leq_tb;
         slack_low[4] = SLACK_NONE;
         slack_high[4] = SLACK_NONE;
       end
+
+      progress("MISS counters cleared in the middle of a run of releases");
+      miss_clear_runs();
 
       progress("disabled sources miss and count their returns as unexpected");
       for (int i = 0; i < 3; i++) begin
