@@ -4,6 +4,18 @@
 # The flag must be set before the constraints are read, so that each port delay gets a
 # reference register as in sign-off. Without it every port path gains an insertion delay.
 set clock_tree_built 1
+
+# Take the results of an earlier session, which timed the other corner
+set earlier {}
+if {[info exists ::env(OWN_PATHS_EARLIER)] && $::env(OWN_PATHS_EARLIER) ne ""} {
+    if {![file exists $::env(OWN_PATHS_EARLIER)]} {
+        puts "check: FAIL cannot run, $::env(OWN_PATHS_EARLIER) is missing"
+        exit 2
+    }
+    set file [open $::env(OWN_PATHS_EARLIER)]
+    set earlier [read $file]
+    close $file
+}
 source [file join [file dirname [info script]] timing_setup.tcl]
 
 # Pick the mode from the clocks that the constraints create
@@ -13,6 +25,20 @@ if {[llength [get_clocks -quiet scan_clk]]} {
     set mode func
 }
 puts "check: $mode mode"
+
+# Refuse a session in which no rising clock edge reaches a register, since its paths go untimed
+worst_slack -max
+set unclocked {}
+foreach pin [all_registers -clock_pins] {
+    set paths [[lindex [$pin vertices] 0] path_iterator rise max]
+    if {![$paths has_next]} {
+        lappend unclocked [get_full_name $pin]
+    }
+    $paths finish
+}
+if {[llength $unclocked]} {
+    miss "[llength $unclocked] register clock pins see no rising clock edge, the first [lindex [lsort $unclocked] 0]"
+}
 
 # Convert seconds to ps
 proc ps {seconds} {
@@ -318,12 +344,19 @@ if {$mode eq "func"} {
         [list [list -to [all_outputs]] {}]]
 }
 
-# Search every group at SS for setup and at FF for hold
-set rows {}
-set blocks {}
+# Search every group at this session's corners, SS for setup and FF for hold
+# Results are kept by group and check, so that those of the earlier session fall into place.
+set results [dict create]
+if {[dict exists $earlier results]} {
+    set results [dict get $earlier results]
+}
+if {[dict exists $earlier misses]} {
+    lappend misses {*}[dict get $earlier misses]
+}
 foreach {group checks queries} $groups {
     foreach check $checks {
         lassign [dict get {setup {ss max} hold {ff min}} $check] scene side
+        if {$scene ni $corners} continue
         set corner [string toupper $scene]
         puts "check: $group, $check at $corner"
 
@@ -356,13 +389,35 @@ foreach {group checks queries} $groups {
         set start [dict get $worst start]
         set finish [dict get $worst end]
         puts "check: $group, $check at $corner: [signed $slack] ps, $start to $finish"
-        lappend rows [list $group "$check at $corner" [signed $slack] "``$start``" "``$finish``"]
-        lappend blocks "$group, $check at $corner, slack [signed $slack] ps::" ""
-        lappend blocks "    [format "%9s %8s  %s" Time Incr Point]"
+        set row [list $group "$check at $corner" [signed $slack] "``$start``" "``$finish``"]
+        set block [list "$group, $check at $corner, slack [signed $slack] ps::" ""]
+        lappend block "    [format "%9s %8s  %s" Time Incr Point]"
         foreach text [dict get $worst lines] {
-            lappend blocks "    $text"
+            lappend block "    $text"
         }
-        lappend blocks ""
+        lappend block ""
+        dict set results [list $group $check] [list $row $block]
+    }
+}
+
+# Keep the results for a later session
+set data [open [file rootname $::env(OWN_REPORT)].data w]
+puts $data [list results $results misses $misses]
+close $data
+
+# Put the rows and excerpts in group order
+set rows {}
+set blocks {}
+set timed {}
+foreach {group checks queries} $groups {
+    foreach check $checks {
+        if {![dict exists $results [list $group $check]]} continue
+        lassign [dict get $results [list $group $check]] row block
+        lappend rows $row
+        lappend blocks {*}$block
+        if {$check ni $timed} {
+            lappend timed $check
+        }
     }
 }
 
@@ -389,8 +444,15 @@ proc table_row {widths cells} {
     }
     string trimright [join $text "  "]
 }
+if {"setup" in $timed && "hold" in $timed} {
+    set timing "Setup is timed at SS and hold at FF"
+} elseif {"hold" in $timed} {
+    set timing "Hold is timed at FF"
+} else {
+    set timing "Setup is timed at SS"
+}
 set lines {}
-lappend lines "Mode $mode. Setup is timed at SS and hold at FF, in ps."
+lappend lines "Mode $mode. $timing, in ps."
 lappend lines ""
 lappend lines $rule [table_row $widths $header] $rule
 foreach row $rows {
