@@ -49,21 +49,27 @@ eco-function: $(R11_SRC)/applied
 # Its database takes the place of the fill step's, and the flow's final steps then run on it.
 eco-layout: $(R11_RESULTS)/6_final.gds
 
-$(STAMPS)/r11_layout.sha: flow/errors_eco.tcl flow/errors_shift.tcl constraints/shift.sdc
+$(STAMPS)/r11_layout.sha: flow/errors_eco.tcl
 
 $(R11_RESULTS)/6_1_fill.odb: $(ECO_RESULTS)/6_final.gds $(STAMPS)/r11_layout.sha
 	rm -rf $(R11_RESULTS) && mkdir -p $(R11_RESULTS) $(R11_LOGS)
 	LEQ_BASE=$(ECO_RESULTS) LEQ_R11=$(R11_RESULTS) LEQ_VARS=$(FLOW_VARS) \
 	$(PNR) flow/errors_eco.tcl 2>&1 | tee $(R11_LOGS)/6_0_errors.log; test $${PIPESTATUS[0]} -eq 0
-	for corner in slow fast; do \
-		LEQ_R11=$(R11_RESULTS) LEQ_VARS=$(FLOW_VARS) LEQ_SHIFT_SDC=$(CURDIR)/constraints/shift.sdc LEQ_CORNER=$$corner \
-		$(PNR) flow/errors_shift.tcl > $(R11_LOGS)/6_0_errors_shift_$$corner.log 2>&1; status=$$?; \
-		grep "^errors eco" $(R11_LOGS)/6_0_errors_shift_$$corner.log; [ $$status -eq 0 ] || exit 1; \
-	done
 
+# Both modes are then timed by the path script, whose setup agrees with sign-off's, and a
+# negative slack in any group fails the stage.
 $(R11_RESULTS)/6_final.gds: $(R11_RESULTS)/6_1_fill.odb
 	cp $(R11_RESULTS)/6_1_fill.sdc $(R11_RESULTS)/6_final.sdc
 	$(R11_FLOW) do-6_report do-gds
+	$(MAKE) eco-timing
+
+.PHONY: eco-timing
+
+eco-timing:
+	$(MAKE) -k paths OWN_DEF=$(R11_RESULTS)/6_final.def OWN_DIR=$(BUILD)/own_r11
+	@if grep -H ", negative" $(BUILD)/own_r11/paths/func.txt $(BUILD)/own_r11/paths/shift.txt; then \
+		echo "eco: MISS a timing group fails on the ECO's layout"; exit 1; fi
+	@echo "eco: every timing group of both modes meets its constraints on the ECO's layout"
 
 # Proof of the ECO's netlist against the patched RTL
 eco-equiv: $(R11_EQUIV_DIR)/pass
@@ -134,3 +140,12 @@ $(FLOW_DIR)/final_r11.png: $(R11_RESULTS)/6_final.gds flow/picture.tcl
 
 $(FLOW_DIR)/final_r11_csr.png: $(R11_RESULTS)/6_final.gds flow/picture.tcl
 	$(call r11_picture,$@,LEQ_PICTURE_AREA="$(R11_PICTURE_CSR)")
+
+# Sign-off figures of both releases side by side, from one make signoff
+FIGURES_RUN ?= unnamed
+
+.PHONY: eco-figures
+
+eco-figures:
+	python3 scripts/compare_figures.py --before $(SIGNOFF_OUT)/report.json --after $(R11_SIGNOFF_OUT)/report.json \
+		--run $(FIGURES_RUN) --out runs/release_figures.rst

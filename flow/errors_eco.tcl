@@ -11,6 +11,14 @@ set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
 set block [ord::get_db_block]
 
+# Give the vias the kit's resistance before extraction
+# The technology LEF gives them none, so the extraction would take every via as a short.
+set rc [open $::env(PLATFORM_DIR)/setRC.tcl]
+foreach {line via kilohms} [regexp -all -inline -line {^set_layer_rc -via (V\d+) -resistance (\S+)} [read $rc]] {
+    [[ord::get_db_tech] findLayer $via] setResistance [expr {$kilohms * 1000.0}]
+}
+close $rc
+
 # Time the extracted wires
 proc report_state {stage} {
     extract_parasitics -ext_model_file $::env(RCX_RULES)
@@ -205,10 +213,8 @@ if {$broken} {
     global_connect
     check_placement -verbose
     report_state repaired
-    file copy -force $::env(LEQ_R11)/6_0_errors_repaired.spef $::env(LEQ_R11)/6_0_errors_final.spef
 } else {
     puts "errors eco: nothing to repair in the functional mode"
-    file copy -force $::env(LEQ_R11)/6_0_errors_after.spef $::env(LEQ_R11)/6_0_errors_final.spef
 }
 
 write_db $::env(LEQ_R11)/6_1_fill.odb
