@@ -6,8 +6,8 @@ in it and who read only the requirements and the plan. Each fault below was
 shown with a failing case. The table gives the fix that the design carries
 and the test or run that covers it. Rows R1 to R11 come from the first review
 of the plan, rows S1 to S5 from a second one, rows P1 onwards from the
-project's own work, and rows C1 to C7 from a review of the layout of run L13
-and its records.
+project's own work, rows C1 to C7 from a review of the layout of run L13
+and its records, and rows F1 to F3 from a review of release 1.0.
 
 .. list-table::
    :header-rows: 1
@@ -289,3 +289,44 @@ and its records.
      - One ``make signoff`` from a clean checkout, with the limits beside it,
        runs every stage, the sign-off command and every own check.
      - run L16
+   * - F1
+     - The thinnest path of release 1.0, shift-mode hold at FF from
+       ``req_key[15]`` into ``u_intake.key[15]``, read +3.0 ps in sign-off and
+       +19.4 ps in the project's path script, so the script misled the next
+       fix.
+     - medium
+     - The gap was in the clocks, not the data path. With ``scan_en`` at 1
+       the kit's clock gate Liberty passed no rising edge, so 5,255 register
+       clock pins had no clock, and the constraints were read before the
+       parasitics and for both corners at once. The tester's reference
+       register moved from 109.9 to 120.2 ps, and vias extracted at zero ohm
+       put the capture clock at 133.0 instead of 139.2 ps. The script's
+       setup now reads the clock gate arcs as sign-off does, uses the kit's
+       via resistance, reads the parasitics first and times one corner per
+       session, and a register without a clock is a miss.
+     - ``make paths`` on run L16 gives +3.0 ps on the path, and every group's
+       worst path in both modes within 0.1 ps of sign-off (run record Path
+       script against sign-off)
+   * - F2
+     - The Gray bus check was seen to fail only on a placed layout without
+       clock trees, where the bit limits failed too, so the spread limit was
+       never shown to fail on its own.
+     - low
+     - The self-test routes two delay cells in front of bit 1 of lane 0's
+       write pointer in the routed layout and requires the spread of that bus
+       at SS to be the report's only miss.
+     - ``make own-selftest-gray``: 212.1 ps of spread at SS with the bit at
+       306.7 ps, every other figure as in run L16 (run record Gray bus check
+       on a delayed pointer bit)
+   * - F3
+     - The sign-off figure ``clock_skew_ns`` (79.1 ps in run L16) was read as
+       a skew between domains from the numbers alone.
+     - low
+     - It is the spread of all register clock arrivals in shift mode at SS,
+       where ``scan_clk`` drives all six trees: from the earliest
+       ``qdr_rclk1`` flop (158.5 ps) to the latest ``core_clk`` flop
+       (237.6 ps). No path timed for hold in shift mode joins a lane tree to
+       another tree. The only cross-tree hold checks are between
+       ``cfg_clk`` and ``core_clk``, worst +22.6 ps at FF, as in the
+       functional mode, so nothing needs a fix.
+     - run record Sign-off's clock skew figure, from run L16

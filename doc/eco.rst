@@ -68,12 +68,67 @@ stays as it is and keeps driving its loads.
    * - total
      - 181
 
-``flow/errors_eco.tcl`` makes this change on the routed database. It locks
-every 1.0 cell, takes out the fillers, adds the cells and reconnects the
+``flow/errors_eco.tcl`` makes this change on the routed database. It takes
+out the fillers, locks every 1.0 cell, adds the cells and reconnects the
 register inputs, places each new cell at the centre of the pins that it joins
 and legalises it into free sites, destroys the wires of every net whose pins
-changed, and routes incrementally. It then fills, extracts, and times both
-modes, and repairs what the change broke.
+changed, and routes incrementally. It then fills and extracts, times the
+functional mode and repairs it where the change broke something. The flow's
+final report and GDS merge run on the result as a flow variant of its own
+(``r11``). Last, the path script (``make paths``) times every timing group of
+both modes on the final layout, at SS for setup and FF for hold, each corner
+in a session of its own, and a negative slack fails the stage. Its setup
+agrees with the sign-off command's to 0.1 ps (design review F1).
+
+The equivalence of the result is proved twice: the sign-off command's
+``equiv`` proves the ECO's netlist equal to the synthesized patched RTL, and
+``make eco-equiv`` proves it equal to the patched RTL with the equivalence
+checker (``tools/README.rst``).
+
+Building it
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - What it does
+   * - ``make eco-sources``
+     - the patched copy of the sources in ``build/r11/src``
+   * - ``make eco-synth``
+     - synthesis of the patched RTL, the reference of ``equiv``
+   * - ``make eco-layout``
+     - the ECO on the routed 1.0 database, to the final report and GDS
+   * - ``make eco-equiv``
+     - the equivalence proof of the ECO's netlist against the patched RTL
+   * - ``make eco-function``
+     - the sign-off command's design and testbench checks on the patched
+       sources (in CI)
+   * - ``make views``
+     - the views of both releases, the 1.1 views in ``build/flow/views_r11``
+   * - ``make eco-abstract``
+     - the byte-for-byte comparison of the two abstracts
+   * - ``make eco-own-checks``, ``make eco-views-check``
+     - the project's own checks and the views read-back on the ECO's layout
+   * - ``make eco-picture``
+     - the ECO's layout with its new cells marked
+
+``make signoff`` builds both releases from a clean build folder and runs the
+sign-off command on each configuration (``signoff/leq.toml`` and
+``signoff/leq_eco.toml``), and the own checks and views read-back on each
+layout.
+
+The sign-off configuration
+--------------------------
+
+``signoff/leq_eco.toml`` includes the same locked limits as release 1.0. Its
+sources are the patched copy (``eco/design.json``), its reference netlist the
+synthesized patched RTL, and its layout the ECO's. Its ``[frozen]`` table
+compares the ECO's layout with the routed 1.0 layout and keeps the ports,
+pins and their order, the outline, the clock trees and the placement. Since
+no 1.0 cell is moved, resized or removed, the placement needs no exception.
+The new cells are all in ``u_csr`` and named ``u_csr.errors_*_eco``. The
+goals on ``cells_added`` and ``nets_rerouted`` are twice the estimate below.
 
 Estimate
 --------

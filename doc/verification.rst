@@ -810,8 +810,9 @@ as they must on that run's layout.
      - each pointer bus's spread at its first synchronizer (from the launch
        clock's port) at most 150 ps, each bit at most 600 ps and the buffer
        data at most 900 ps from the launch pin
-     - one write pointer synchronizer flop of lane 0 moved to the far corner
-       of the placed layout
+     - two delay cells routed in front of bit 1 of lane 0's write pointer at
+       its first synchronizer, in the routed layout; the spread at SS must be
+       the only miss
    * - ``own-cells``
      - SLVT share at most 25%, and each SRAM's workload power plus the power
        added for the drop analysis at least 4 mW
@@ -824,19 +825,20 @@ as they must on that run's layout.
      - a reset synchronizer that never asserts
    * - ``paths``
      - a worst path in every timing group of both modes
-     - every table input path made false
+     - every table input path made false; the kit's clock gate library,
+       whose gates pass no rising edge with ``scan_en`` at 1 (register
+       clock pins without a clock)
+   * - ``eco-abstract``
+     - the release 1.1 abstract equal to the release 1.0 abstract
+     - a copy of the abstract with one pin shape moved by 0.144 um
    * - ``views-check``
      - the abstract's pins against the plan, the netlist's link, and the slow
        model against the port budgets
      - ``req_valid`` moved to the south edge of a copy of the abstract
 
-The Gray check's bad input is built on the placed layout, which has no clock
-trees yet, since the moved flop needs wires estimated from placement. On that
-layout the check also reports every read pointer bit over 600 ps from its
-launch pin, because the unbuffered ``core_clk`` net gives the launch flops a
-very slow clock edge. The self-test looks only for the spread miss of the
-moved bus, so it shows that the spread is measured, but the bad layout fails
-for other reasons as well.
+The Gray check's bad input is built from the routed layout each time the
+self-test runs (run record Gray bus check on a delayed pointer bit). The 600 ps
+bit limit and the 900 ps data bound have no bad input of their own.
 
 Either-way windows
 ------------------
