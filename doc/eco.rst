@@ -151,3 +151,48 @@ the ECO are set at twice it.
        16 address bits, 5 control registers, 30 old data nets), and about 15%
        more where the router moves neighbours
      - 1600
+
+Result
+------
+
+The figures below come from run L18, one ``make signoff`` from a clean
+checkout that built both releases (run record ECO of release 1.1).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Estimate
+     - Measured
+     - Goal
+   * - ``cells_added``
+     - 190
+     - 181, all in ``u_csr``
+     - at most 380
+   * - ``nets_rerouted``
+     - 800
+     - 702
+     - at most 1,600
+   * - ``cells_moved``, ``cells_resized``, ``cells_removed``
+     - 0
+     - 0, 0, 0
+     - 
+   * - legalisation of the new cells
+     - 
+     - at most 1.5 um from their places
+     - 
+   * - repair
+     - 
+     - none needed
+     - 
+
+The change costs 17.6 um2 of cells (6,051.5 to 6,069.1 um2) and 0.08 points
+of utilization (53.47% to 53.56%). Every slack, clock arrival and Gray bus
+figure of release 1.0 moved by less than half a picosecond, the static drop
+by 0.002 points and the power by 0.06 mW. The largest move on a path near its limit is shift
+hold at FF on ``req_key[15]``, from +3.0 to +2.8 ps. That path has no new
+cell on it. The tester's input delay counts from the clock arrival at
+``u_csr.axil_rvalid``, and the rerouted nets near the ``cfg_clk`` root
+changed that net's load from 3.43 to 3.39 fF, which makes the reference
+arrive 0.2 ps earlier. Sign-off's own table of every figure of both releases
+is the run record Sign-off figures of releases 1.0 and 1.1.

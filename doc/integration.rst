@@ -209,9 +209,9 @@ above and below.
      - 14.96, 25.76, 90.56, 101.36, 166.16, 176.96
 
 Your bumps or straps must feed the same straps at these points or more
-densely. With these feed points the block's own drop was 2.72% (19.0 mV) on VDD
-and 2.67% on VSS in the signed-off run L16, against the specification's 3%
-per rail. A drop between your supply and these points adds to it, so it must
+densely. With these feed points the block's own drop was 2.72% (19.0 mV) on
+VDD and 2.67% on VSS in the signed-off runs L16 and L18 (both releases),
+against the specification's 3% per rail. A drop between your supply and these points adds to it, so it must
 stay under 0.28% to keep the rail within 3%.
 
 The analysis carried each SRAM at its workload power plus 0.5 mW, so that
@@ -233,9 +233,18 @@ every SRAM was taken at 4 mW or more.
 Hand-off views
 --------------
 
-``make views`` writes the views of the final layout into
-``build/flow/views``, and ``make views-check`` reads them back (see the run
-record Hand-off views read back).
+``make views`` writes the views of release 1.0 into ``build/flow/views``
+and those of release 1.1 into ``build/flow/views_r11``, and ``make
+views-check`` and ``make eco-views-check`` read them back (see the run record
+Hand-off views read back).
+
+Release 1.1 changes no port, pin, outline or clock tree, so its abstract is
+the release 1.0 abstract byte for byte (``make eco-abstract``), and you can
+swap the other views without touching the chip's floorplan. Its models and
+written constraints differ from 1.0's by fractions of a picosecond. The
+abstract obstructs every layer that the block uses whole. Run L16 wrote it
+with each shape obstructed instead, with the same outline and pins, so if
+your chip has taken that abstract, take this one once.
 
 .. list-table::
    :header-rows: 1

@@ -1,5 +1,127 @@
+Releases
+========
+
+Release 1.1
+-----------
+
+Release 1.1 adds one read-only register, ``ERRORS`` at 0x0C, whose bit n is 1
+while error counter n is nonzero, so that software finds the counters to read
+with one access (Interface of the latency equalizer, section ERRORS, from
+release 1.1). Nothing else at the ports or registers changes. It is built as
+a functional ECO on the routed release 1.0 layout, so the pins, outline and
+clock trees that chip integration has taken stay as they are (ECO of release
+1.1). It is built from commit 765aefe.
+
+What changed
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.1 against 1.0
+   * - RTL
+     - ``leq_csr`` only, by ``eco/rtl.patch``: 0x0C mapped for reads and
+       writes, its read value the counters' nonzero flags
+   * - layout
+     - 181 cells added in free sites inside the register block's area, 702
+       nets rerouted; no 1.0 cell moved, resized or removed
+   * - abstract (``leq.lef``)
+     - equal to the release 1.0 abstract, byte for byte
+   * - timing models, netlist, parasitics, constraints
+     - rebuilt from the ECO's layout in ``build/flow/views_r11``; the models'
+       figures differ from 1.0's by fractions of a picosecond, and the
+       written constraints may name another reference register at the same
+       mean clock arrival
+   * - testbench and reference model
+     - ``ERRORS`` checked against the model in the runs that exercise the
+       counters (``eco/tb.patch``, ``eco/model.patch``)
+
+The release 1.0 abstract of run L16 obstructed the block shape by shape. Any
+change inside the block changes such an abstract, so both releases now write
+it with every layer that the block uses obstructed whole (design review P8).
+Its outline, pins and supply pins are byte for byte those of run L16's, and
+the integration notes already ask you to route nothing across the block. If
+your chip has taken run L16's abstract, replace it once with this one.
+
+Sign-off
+~~~~~~~~
+
+One ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout of commit
+765aefe, with the specification's limits beside it (run L18), built
+both releases and signed off each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Verdict
+   * - release 1.0, ``signoff/leq.toml``
+     - SIGNOFF PASS, 28 passed; own checks and views read-back pass
+   * - release 1.1, ``signoff/leq_eco.toml``
+     - SIGNOFF PASS, 29 passed (``frozen`` included); own checks, views
+       read-back and the abstract comparison pass
+   * - release 1.1, ``--release`` on the same layout
+     - SIGNOFF PASS, 30 passed; not applicable: antenna, rebuilt, levels,
+       faults
+
+The records are in the run records Final sign-off, ECO of release 1.1 and
+Release runs, with the command's output.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (run L18)
+     - Release 1.0
+     - Release 1.1
+     - Limit
+   * - setup WNS at SS, func
+     - +63.0 ps
+     - +63.0 ps
+     - 0
+   * - hold WNS at FF, func / shift
+     - +9.3 ps / +3.0 ps
+     - +9.3 ps / +2.8 ps
+     - 0
+   * - static drop, VDD
+     - 2.718%
+     - 2.716%
+     - 3%
+   * - Gray spread, worst bit, SS
+     - 4.3 ps, 107.1 ps
+     - 4.3 ps, 107.1 ps
+     - 150, 600 ps
+   * - insertion delay, skew per domain
+     - at most 237.6 ps, at most 18.4 ps
+     - at most 237.6 ps, at most 18.4 ps
+     - 350 ps, 80 ps
+   * - power in the workload at TT
+     - 108.83 mW
+     - 108.78 mW
+     - 
+   * - placed cells, utilization
+     - 35,650, 53.5%
+     - 35,831, 53.6%
+     - 
+   * - throughput
+     - 1,066.7 Mkeys/s
+     - 1,066.7 Mkeys/s
+     - 1,066.6 Mkeys/s
+
+Known limitations
+~~~~~~~~~~~~~~~~~
+
+Those of release 1.0 below hold for 1.1 too. Further:
+
+* The ECO's gate-level change was derived by hand from the RTL change and is
+  proved equal to the synthesized patched RTL by the sign-off command and to
+  the patched RTL by the equivalence checker.
+* ``ERRORS`` is not checked with a saturated counter, and its sampling point
+  is swept for one bit only (Verification of the latency equalizer, section
+  ERRORS checks of release 1.1).
+
 Release 1.0
-===========
+-----------
 
 Release 1.0 hands the latency equalizer ``leq`` to chip integration: the
 block at full size, flat in ASAP7 at a 937.5 ps core clock, with 19 SRAM
@@ -8,7 +130,7 @@ add the records of the release runs and change no design, constraint or flow
 file.
 
 What it delivers
-----------------
+~~~~~~~~~~~~~~~~
 
 The views are written by ``make views`` into ``build/flow/views`` and read
 back by ``make views-check``. How to use them is described in Integration
@@ -47,7 +169,7 @@ which runs the flow to GDS, the ECO, the views, the sign-off command and the
 project's own checks.
 
 Tools
------
+~~~~~
 
 Synthesis, place and route, simulation and equivalence run on the installed
 tools listed with their versions in ``tools/README.rst``, which also names
@@ -85,7 +207,7 @@ the tool behind each step. The other tools are open.
      - sign-off
 
 Sign-off
---------
+~~~~~~~~
 
 From a clean checkout of commit 97d547c, with the specification's limits
 beside it, ``make signoff SIGNOFF_FLAGS=--record`` (run L16) built the block
@@ -100,7 +222,7 @@ gave::
 
     SIGNOFF PASS leq: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-The records are in the run records Final sign-off and Release run, with the
+The records are in the run records Final sign-off and Release runs, with the
 command's output.
 
 .. list-table::
@@ -122,7 +244,8 @@ command's output.
      - 4.8 ps, 107.0 ps, 279.6 ps
      - 150, 600, 900 ps
    * - insertion delay, skew per domain
-     - at most 234 ps, at most 16.9 ps
+     - at most 234 ps, at most 16.9 ps (18.4 ps with the clock script as
+       changed for design review F1)
      - 350 ps, 80 ps
    * - power in the workload at TT
      - 108.8 mW
@@ -135,7 +258,7 @@ command's output.
      - 1,066.6 Mkeys/s
 
 Known limitations
------------------
+~~~~~~~~~~~~~~~~~
 
 What was not analyzed for the block, and the limits of the timing models,
 are given in Integration notes (sections Using the timing models and What was
@@ -156,7 +279,7 @@ not analyzed). Further:
 * The cell count is about 30% under the 50,000 estimate.
 
 Open items
-----------
+~~~~~~~~~~
 
 ``signoff/pending`` is empty. The sign-off command's mutant check lists
 mutants 29, 95 and 107 as survivors, within its bars. The project answers

@@ -790,10 +790,13 @@ Own checks of the layout
 
 Besides the sign-off command, the project holds the final layout to the
 specification's figures that the command does not judge. ``make signoff``
-runs the first five and the views read-back, and each check is seen to fail
-once on a bad input (``make own-selftest``, ``make paths-selftest``, ``make
-views-check-selftest``). All passed on run L16, and all its self-tests failed
-as they must on that run's layout.
+runs the first five and the views read-back on the layout of each release,
+and the comparison of the two abstracts, and each check is seen to fail once
+on a bad input (``make own-selftest``, ``make paths-selftest``, ``make
+views-check-selftest``, ``make eco-abstract-selftest``). All passed on both
+layouts of run L18, and all the self-tests failed as they must on that run's
+release 1.0 layout and views. The ECO stage also runs ``paths`` on its own
+layout and fails on a negative slack in any group.
 
 .. list-table::
    :header-rows: 1

@@ -1,5 +1,52 @@
-Release run
-===========
+Release runs
+============
+
+Release 1.1
+-----------
+
+Release 1.1 is commit 765aefe. After ``make signoff
+SIGNOFF_FLAGS=--record`` (run L18, see the final sign-off record) had built
+and signed off both releases in a clean checkout of that commit, with the
+specification's limits beside it, the release bars of the ECO's
+configuration were run on the same layout and build folder::
+
+    signoff run signoff/leq_eco.toml --release --out build/signoff/release_r11
+
+It took 13 minutes and gave SIGNOFF PASS with 30 checks passed, with the
+release flag set in its report (``release_L18.txt``). Against the run that
+had just written the release 1.1 rows of ``signoff.csv``, ``record`` passed
+all 16 of its items, the 14 main figures among them. ``frozen`` held the
+ports, pins and their order, the outline, the clock trees and the placement
+of the release 1.0 layout, and ``goals`` the ECO's size.
+``signoff/pending`` was empty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Result
+   * - sign-off command, ``--release``
+     - SIGNOFF PASS, 30 passed; not applicable: antenna, rebuilt, levels,
+       faults
+   * - ``frozen``
+     - 6 of 6 items passed: 181 cells added, none moved, resized or
+       removed, 702 nets rerouted
+   * - ``goals``
+     - 4 of 4: 181 cells added (at most 380), 702 nets rerouted (at most
+       1,600), and the locked throughput and die area
+   * - ``record``
+     - 16 of 16 items, every main figure equal to ``signoff.csv``
+   * - own checks on the same layout (in ``make signoff``)
+     - ``own-clocks``, ``own-gray``, ``own-cells``, ``own-scan`` and
+       ``own-reset`` pass
+   * - views read back, abstracts compared (in ``make signoff``)
+     - ``eco-views-check`` passes, the abstract equals release 1.0's
+
+Run L17 had made the same two runs on commit 8524a50, before the ECO's shift
+timing moved to the path script, with the same verdicts and figures.
+
+Release 1.0
+-----------
 
 Release 1.0 is commit 97d547c. After ``make signoff SIGNOFF_FLAGS=--record``
 (run L16, see the final sign-off record) had built and signed off the layout

@@ -1,6 +1,45 @@
 Final sign-off
 ==============
 
+Run L18 signs off both releases. It was built from a clean checkout of
+commit 765aefe, with an empty build folder and the specification's
+limits beside the checkout, by one command::
+
+    make signoff SIGNOFF_FLAGS=--record
+
+That ran synthesis, the floorplan, scan insertion, placement, the clock
+trees, routing, the 1.0 ECO, the GDS, the hand-off views and the pictures of
+release 1.0, then the patched sources, their synthesis and the ECO of
+release 1.1 with both modes timed, its views and pictures. It then ran the
+sign-off command with ``--record`` on each configuration, the project's own
+checks and the views read-back on each layout, and the comparison of the two
+abstracts. It took 49 minutes on 8 threads and ended with exit status 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Sign-off command
+     - Own checks, views
+   * - release 1.0, ``signoff/leq.toml``
+     - SIGNOFF PASS, 28 passed, ``lock`` compared
+     - ``own-clocks``, ``own-gray``, ``own-cells``, ``own-scan``,
+       ``own-reset`` and ``views-check`` pass
+   * - release 1.1, ``signoff/leq_eco.toml``
+     - SIGNOFF PASS, 29 passed, ``lock`` compared, ``frozen`` against the
+       1.0 layout
+     - the same checks on the ECO's layout pass, and ``eco-abstract``
+
+The command's output is in ``signoff_L18.txt``. Every release 1.0 figure of
+L18 equals run L16's, except the simulator's run time, so the flow repeats
+exactly at a fixed thread count. ``signoff.csv`` holds the figures that the
+run wrote for both configurations. The ECO's figures against 1.0 are in the
+ECO record and, all of them, in Sign-off figures of releases 1.0 and 1.1.
+The release run of 1.1 on the same layout is recorded in ``release.rst``.
+
+Release 1.0, run L16
+--------------------
+
 Run L16 is the layout that the project signs off. It was built from a clean
 checkout of commit 97d547c, with an empty build folder and the
 specification's limits beside the checkout, by one command::
@@ -43,7 +82,8 @@ thread count.
      - 156 to 232 ps
    * - skew per domain at SS and FF (``clock_report.txt``)
      - at most 12 ps
-     - at most 16.9 ps (``core_clk`` at FF)
+     - at most 16.9 ps (``core_clk`` at FF; 18.4 ps with the clock script
+       as changed for design review F1)
    * - Gray spread and worst bit, SS (``gray_bus_report.txt``)
      - 130.5 ps, 287.6 ps from the launch pin
      - 4.8 ps, 107.0 ps from the launch pin
@@ -72,8 +112,8 @@ thread count.
 Figures near their limits
 -------------------------
 
-Three figures end within 10% of their limits. Each is listed with what moves
-it and what would be tried next.
+Three figures end within 10% of their limits, in both releases (L16 and
+L18). Each is listed with what moves it and what would be tried next.
 
 * Static drop, 2.72% of the 3% allowed on VDD. The worst point is the
   east-most table macro (``g_source[5]`` slice 2, at 183.2, 88.2 um), which
@@ -83,22 +123,24 @@ it and what would be tried next.
   feed points that the chip's bumps give. A feed on the east-most VDD strap
   (x = 179.56 um) or a denser M8 over the north-east corner would be tried
   next.
-* Hold in shift mode at FF, +3.0 ps, from ``req_key[15]`` to
-  ``u_intake.key[15]``. Shift mode launches every input at 0 ps from the mean
-  register arrival, and the layout constraints pad the north inputs' hold by
-  35 ps to cover it. A larger pad costs setup on the north inputs (+87.6 ps
-  in ``worst_paths.rst``). An ECO with one more delay cell on the few north
-  inputs under 10 ps would be tried next.
+* Hold in shift mode at FF, +3.0 ps in release 1.0 and +2.8 ps in 1.1,
+  from ``req_key[15]`` to ``u_intake.key[15]``. Shift mode launches every
+  input at 0 ps from the mean register arrival, and the layout constraints
+  pad the north inputs' hold by 35 ps to cover it. A larger pad costs setup
+  on the north inputs (+91.7 ps in ``worst_paths.rst``). An ECO with one more
+  delay cell on the few north inputs under 10 ps would be tried next. The
+  0.2 ps that release 1.1 lost is explained in the ECO record.
 * Hold in the func mode at FF, +9.3 ps, on a scan-chain hop from
   ``g_source[0].u_writer.write_data[56]`` to the lane read flop's scan
   input. The flow repairs hold to a 10 ps margin, which sets it.
 
-The sign-off command's ``clock_skew_ns`` figure is 79.1 ps (57 ps in L13).
-The specification's limits bound no such figure, and the command's help does
-not define it. It lies close to the spread between the earliest lane register
-(156 ps) and the latest ``core_clk`` register (232 ps), so it is read as a
-figure across domains. The specification's 80 ps bound on skew in each domain
-is held by the own check, at most 16.9 ps.
+The sign-off command's ``clock_skew_ns`` figure, 79.1 ps in both releases,
+is the spread of every register clock arrival in shift mode at SS, where one
+test clock drives all six trees. It is not a skew within a domain, and no
+path timed for hold in shift mode joins a lane tree to another tree (run
+record Sign-off's clock skew figure, design review F3). The specification's
+80 ps bound on skew in each domain is held by the own check, at most
+18.4 ps.
 
 What these figures leave out, as the command's notes say:
 

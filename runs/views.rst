@@ -194,6 +194,27 @@ Every worst path starts or ends at a flop or a clock gate, so none of these
 figures passes through an SRAM. The SRAMs' typical-only view matters to the
 models only inside the block, where any arc through a macro is an estimate.
 
+Abstracts of both releases
+--------------------------
+
+Run L18 built the views of both releases from one clean checkout. The abstract
+of release 1.1 equals that of release 1.0 byte for byte (``make
+eco-abstract``)::
+
+    views: release 1.0 abstract 17395b5c4d47caa2, release 1.1 abstract 17395b5c4d47caa2
+    views: the release 1.1 abstract equals release 1.0's
+
+Both are written with every layer that the block uses obstructed whole. Run
+L16 wrote the abstract with each shape obstructed, and such an abstract
+changed in several hundred obstruction shapes between the two releases, which
+is why the form was changed (design review P8). Everything in the abstract
+above its obstructions (the outline, the site, every signal pin and the
+supply straps, 9,660 lines) is byte for byte that of run L16. The read-back of
+the release 1.1 views (``make eco-views-check``) passed as that of 1.0 did,
+with the same least margin, 27.7 ps of hold on a lane input at SS.
+``make eco-abstract-selftest`` moved the first pin shape by 0.144 um in a copy
+of the abstract, and the comparison failed as it must.
+
 Bad input
 ---------
 
