@@ -73,7 +73,9 @@ out the fillers, locks every 1.0 cell, adds the cells and reconnects the
 register inputs, places each new cell at the centre of the pins that it joins
 and legalises it into free sites, destroys the wires of every net whose pins
 changed, and routes incrementally. It then fills and extracts, times the
-functional mode and repairs it where the change broke something. The flow's
+functional mode and repairs it where the change broke something. Its timing
+report and repair steps repeat those of the 1.0 ECO script
+(``flow/eco.tcl``), which stays as release 1.0 built it. The flow's
 final report and GDS merge run on the result as a flow variant of its own
 (``r11``). Last, the path script (``make paths``) times every timing group of
 both modes on the final layout, at SS for setup and FF for hold, each corner
