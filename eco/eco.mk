@@ -10,7 +10,6 @@ R11_NETLIST := $(R11_SYNTH_DIR)/$(TOP).v
 R11_RESULTS := $(FLOW_DIR)/results/asap7/$(TOP)/r11
 R11_LOGS := $(FLOW_DIR)/logs/asap7/$(TOP)/r11
 R11_FLOW = $(FLOW) FLOW_VARIANT=r11
-R11_EQUIV_DIR := $(shell readlink -f $(BUILD))/r11/eqcheck
 R11_SIGNOFF_OUT := build/signoff/$(TOP)_eco
 
 .PHONY: eco-sources eco-synth eco-layout eco-equiv eco-function eco-model-test eco-abstract
