@@ -4,8 +4,10 @@ ECO of release 1.1
 Release 1.1 adds the ``ERRORS`` register at 0x0C (see *ERRORS, from release
 1.1* in the interface specification). It is built as a functional ECO on the
 routed release 1.0 layout, so that a chip that has taken the 1.0 abstract keeps
-its pins, outline and clock trees. The 1.0 RTL, constraints and layout scripts
-are unchanged, and ``make`` still builds the 1.0 layout first.
+its pins, outline and clock trees. The 1.0 RTL, constraints and the scripts
+that build its layout are unchanged, and ``make`` still builds the 1.0 layout
+first. Only the views script changed, to write the abstract with every used
+layer obstructed whole (design review P8).
 
 Sources
 -------
