@@ -72,9 +72,13 @@ stays as it is and keeps driving its loads.
 
 ``flow/errors_eco.tcl`` makes this change on the routed database. It takes
 out the fillers, locks every 1.0 cell, adds the cells and reconnects the
-register inputs, places each new cell at the centre of the pins that it joins
-and legalises it into free sites, destroys the wires of every net whose pins
-changed, and routes incrementally. It then fills and extracts, times the
+register inputs, and places the new cells. A cell that drives a register's
+data pin goes beside that register. Every other new cell goes to the centre of
+the cells that drive its inputs, so each counter's flag is formed among the
+counter's own flops: its 16 taps stay short, and one wire a counter runs to
+the read data register. The script then legalises the new cells into free
+sites, destroys the wires of every net whose pins changed, and routes
+incrementally. It then fills and extracts, times the
 functional mode and repairs it where the change broke something. Its timing
 report and repair steps repeat those of the 1.0 ECO script
 (``flow/eco.tcl``), which stays as release 1.0 built it. The flow's
