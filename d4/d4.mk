@@ -4,7 +4,7 @@
 
 D4 := $(CURDIR)/build/d4
 D4_SRC := $(D4)/src
-D4_PATCHES := eco/rtl.patch eco/model.patch eco/tb.patch d4/depth.patch d4/overflow.patch
+D4_PATCHES := eco/rtl.patch eco/model.patch eco/tb.patch d4/depth.patch d4/overflow.patch d4/tb.patch
 D4_CONFIG := signoff/$(TOP)_d4.toml
 D4_SIGNOFF_OUT := build/signoff/$(TOP)_d4
 D4_DEPTH := 4
@@ -20,8 +20,8 @@ D4_MAKE = $(MAKE) --no-print-directory BUILD=$(D4) DESIGN_JSON=d4/design.json CO
 	OWN_POWER=$(D4_SIGNOFF_OUT)/power/instances.tsv
 
 .PHONY: d4-sources d4-synth d4-place d4-floorplan-check d4-equiv d4-equiv-final d4-early d4-function \
-	d4-model-test d4-bench d4-depth d4-depth-selftest d4-gds d4-views d4-picture d4-units d4-own-checks \
-	d4-views-check d4-paths d4-phase-drift d4-ci d4-build d4-checks d4-signoff
+	d4-model-test d4-bench d4-drop-wait d4-drop-wait-selftest d4-depth d4-depth-selftest d4-gds d4-views \
+	d4-picture d4-units d4-own-checks d4-views-check d4-paths d4-phase-drift d4-ci d4-build d4-checks d4-signoff
 
 # Patched copy of the sources, with the depth set in the top's parameter
 D4_SOURCES := $(shell find rtl tb model tests -type f) $(D4_PATCHES)
@@ -39,8 +39,46 @@ $(D4_SRC)/applied: $(STAMPS)/d4_sources.sha
 d4-sources: $(D4_SRC)/applied
 
 # Stages of the 1.0 flow
-d4-synth d4-place d4-equiv d4-equiv-final d4-early d4-bench d4-gds d4-picture d4-units d4-views-check: d4-sources
+d4-synth d4-place d4-equiv d4-equiv-final d4-early d4-gds d4-picture d4-units d4-views-check: d4-sources
 	$(D4_MAKE) $(patsubst d4-%,%,$@)
+
+# Testbench runs of the part: those of the design file, then the drop wait run, which the design
+# file has no room for and the sign-off configuration lists as a bench of its own
+D4_BENCH_DIR := $(D4)/bench
+
+d4-bench: BENCH_DIR := $(D4_BENCH_DIR)
+d4-bench: d4-sources
+	@status=0; \
+	$(D4_MAKE) bench || status=1; \
+	$(call bench_one,test-drop_wait,$(D4_BENCH_DIR)/bench.f,,+test=drop_wait +macro_reads) || status=1; \
+	exit $$status
+
+d4-drop-wait: BENCH_DIR := $(D4_BENCH_DIR)
+d4-drop-wait: d4-sources
+	@$(D4_MAKE) $(D4_BENCH_DIR)/bench.f
+	@$(call bench_one,test-drop_wait,$(D4_BENCH_DIR)/bench.f,,+test=drop_wait +macro_reads)
+	@grep -E "drop_wait: lane [0-9]+: [0-9]+ drops with core_clk stopped" $(D4_BENCH_DIR)/test-drop_wait.log
+
+# The drop wait run on a buffer whose wait saturates at 3 drops instead of 7, where it must fail
+# on the overflow count
+D4_WAIT_FAULT := $(D4_BENCH_DIR)/drop_wait_selftest
+
+d4-drop-wait-selftest: BENCH_DIR := $(D4_BENCH_DIR)
+d4-drop-wait-selftest: d4-sources
+	@mkdir -p $(D4_WAIT_FAULT)
+	sed "s/> 4'd7) ? 3'd7 :/> 4'd3) ? 3'd3 :/" $(D4_SRC)/rtl/leq_elastic_buffer.sv > $(D4_WAIT_FAULT)/leq_elastic_buffer.sv
+	grep -q "> 4'd3) ? 3'd3 :" $(D4_WAIT_FAULT)/leq_elastic_buffer.sv
+	@$(D4_MAKE) $(D4_BENCH_DIR)/bench.f
+	sed "s#^.*/src/rtl/leq_elastic_buffer\.sv\$$#$(D4_WAIT_FAULT)/leq_elastic_buffer.sv#" $(D4_BENCH_DIR)/bench.f > $(D4_WAIT_FAULT)/bench.f
+	grep -qx "$(D4_WAIT_FAULT)/leq_elastic_buffer.sv" $(D4_WAIT_FAULT)/bench.f
+	@echo "drop-wait selftest: drop_wait run with the wait saturating at 3 drops"
+	@if $(call bench_one,drop_wait_selftest/drop_wait,$(D4_WAIT_FAULT)/bench.f,,+test=drop_wait); then \
+		echo "drop-wait selftest: FAIL, the run passed"; exit 1; fi; \
+	if ! grep -q "^BENCH FAIL drop_wait" $(D4_WAIT_FAULT)/drop_wait.log || \
+		! grep -q "drops with core_clk stopped: OVFL\[[0-9]\] gained" $(D4_WAIT_FAULT)/drop_wait.log; then \
+		echo "drop-wait selftest: FAIL, the run did not fail on the overflow count"; exit 1; fi; \
+	grep -m 1 "MISMATCH" $(D4_WAIT_FAULT)/drop_wait.log; \
+	echo "drop-wait selftest: the run failed on the overflow count, as expected"
 
 d4-floorplan-check: d4-sources
 	$(D4_MAKE) check-floorplan
@@ -104,8 +142,9 @@ d4-depth-selftest: eco-sources
 
 # What CI runs on the part: sign-off's function checks, model cases, the flow through placement
 # with its floorplan check, equivalence of the placed netlist, the early sign-off run, the proof of
-# the overflow reset with its bad inputs, and the depth
-d4-ci: d4-function d4-model-test d4-place d4-floorplan-check d4-equiv d4-early d4-formal d4-formal-selftest
+# the overflow reset with its bad inputs, the drop wait run's bad input, and the depth
+d4-ci: d4-function d4-model-test d4-place d4-floorplan-check d4-equiv d4-early d4-formal d4-formal-selftest \
+	d4-drop-wait d4-drop-wait-selftest
 	python3 scripts/netlist_depth.py --netlist $(D4)/synth/$(TOP).v --depth $(D4_DEPTH)
 
 # Sign-off of the part: layout to GDS with its views and pictures, then the sign-off command, the
@@ -124,6 +163,7 @@ d4-checks: d4-sources
 	$(D4_MAKE) views-check || status=1; \
 	$(D4_MAKE) equiv-final || status=1; \
 	$(MAKE) --no-print-directory d4-depth || status=1; \
+	$(MAKE) --no-print-directory d4-drop-wait d4-drop-wait-selftest || status=1; \
 	echo "signoff: depth-4 part exit status $$status"; \
 	exit $$status
 

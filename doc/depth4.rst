@@ -31,9 +31,14 @@ The 1.0 RTL stays frozen. ``make d4-sources`` copies ``rtl``, ``tb``,
      - the default of the top's ``EB_DEPTH`` parameter, from 8 to 4
    * - ``d4/overflow.patch``
      - how the lane buffer passes its drops to the overflow toggle (below)
+   * - ``d4/tb.patch``
+     - the testbench run ``drop_wait``, which fills the lane's wait of drops
+       (below)
 
 ``d4/design.json`` names the patched files and the same twelve testbench
-runs as release 1.1's design file.
+runs as release 1.1's design file. A design file holds twelve runs at most,
+so ``signoff/leq_d4.toml`` lists ``drop_wait`` as a bench of its own, which
+the sign-off command's coverage and mutant checks run.
 
 How the depth reaches each step
 -------------------------------
@@ -107,9 +112,60 @@ run counts every word::
     registers: lane 0: 63 words, 34 counted unexpected, 29 dropped at a full buffer
 
 At the specification's lane clock a buffer of four or more entries never
-overflows, so the change shows only under the testbench's faster clock. The
-count saturates at 7 waiting drops, which no run reaches, so that branch is
-the one that the part's coverage misses.
+overflows, so the change shows only under the testbench's faster clock. Up to
+7 drops wait. While ``core_clk`` runs and the lane clock period is above
+469 ps, the core frees an entry at least every second lane edge, and no more
+than 2 drops wait. The ``drop_wait`` run therefore fills the wait with
+``core_clk`` stopped: a lane's burst at 500 ps puts four words into the
+buffer and drops the rest on successive edges. The core sees only whether
+the toggle flipped an odd number of times during the stop, and then counts
+the drops still waiting, which shows how many the wait kept. When and how
+``OVFL[n]`` undercounts is stated in Interface of the latency equalizer,
+section OVFL in release 1.2. The run's six cases all count as stated:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Drops
+     - Flips during the stop
+     - Waiting at the restart
+     - Lost
+     - ``OVFL[n]`` gained
+   * - 12
+     - 6
+     - 6
+     - 0
+     - 6
+   * - 14
+     - 7
+     - 7
+     - 0
+     - 8
+   * - 15
+     - 8
+     - 7
+     - 0
+     - 7
+   * - 16
+     - 8
+     - 7
+     - 1
+     - 7
+   * - 24
+     - 12
+     - 7
+     - 5
+     - 7
+   * - 41
+     - 21
+     - 7
+     - 13
+     - 8
+
+The run begins with a 64-edge burst on every lane with ``core_clk``
+running, where every drop is counted. ``make d4-drop-wait-selftest`` runs it
+on a copy of the buffer whose wait holds 3 drops instead of 7, and the run
+fails on its first case (``OVFL[0] gained 3, expected 6``).
 
 Make targets
 ------------
@@ -134,7 +190,11 @@ Make targets
      - ``d4-build`` (layout, views and pictures), then ``d4-checks``
    * - ``make d4-function``, ``make d4-model-test``, ``make d4-bench``
      - the sign-off command's lock, design, bench, coverage and mutants; the
-       patched model's tests; the testbench runs in the simulator
+       patched model's tests; the testbench runs in the simulator, the
+       design file's and ``drop_wait``
+   * - ``make d4-drop-wait``, ``make d4-drop-wait-selftest``
+     - the ``drop_wait`` run alone, and the run on a wait of 3 drops, where
+       it must fail
    * - ``make d4-equiv``, ``make d4-equiv-final``, ``make d4-early``
      - equivalence of the placed and the final netlist with the part's RTL,
        and the early sign-off run on the placed design
@@ -148,7 +208,7 @@ Make targets
        (Verification of the latency equalizer, section Depth-4 part), and
        its two bad inputs
    * - ``make d4-ci``
-     - what CI runs on the part
+     - what CI runs on the part, ``make d4-drop-wait-selftest`` included
 
 ``make signoff`` builds the part beside releases 1.0 and 1.1 and signs it off
 after them.

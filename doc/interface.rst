@@ -499,6 +499,47 @@ Release 1.0 does not have ``ERRORS``: a read or a write of 0x0C gives SLVERR
 (2) and changes nothing, and its read data is 0. Nothing else at the ports or
 registers differs between the two releases.
 
+OVFL in release 1.2
+~~~~~~~~~~~~~~~~~~~
+
+In release 1.2, the depth-4 part, each lane passes its dropped words to the
+core through a one-bit toggle that flips at most at every second lane clock
+edge. A drop that cannot flip the toggle at its own edge waits on the lane
+side, and the waiting drops flip it one at a time, at every second lane edge.
+Up to 7 drops can wait.
+
+``OVFL[n]`` counts every word that lane n drops while ``core_clk`` runs and
+every lane clock period is longer than 469 ps (half a core period). Each level
+of the toggle then lasts two lane periods, longer than one core period, and
+the core sees every flip. The core also reads a full buffer at least once in
+every two lane periods. A lane then drops words on at most 4 successive
+edges, at most 2 drops wait, and none is lost. The count is complete 4 lane
+periods and 4 core cycles after the lane's last drop. At the lane clock of
+1.875 ns a buffer of four entries never overflows.
+
+Beyond these conditions ``OVFL[n]`` counts fewer words than the lane drops:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Words not counted
+   * - 7 drops wait and a word is dropped at the edge after a flip
+     - that word. From an empty wait, a run of N drops on successive lane
+       edges fills the wait at the 14th drop and loses every second drop
+       from the 16th, so floor((N - 14) / 2) words are lost when N is 16 or
+       more.
+   * - a lane clock period of 469 ps or less
+     - two flips between the same two ``core_clk`` edges, which cancel
+   * - ``core_clk`` stopped while the lane drops words
+     - the flips made while it is stopped, except one when their number is
+       odd. The drops still waiting are counted when both clocks run again.
+   * - a lane reset
+     - the drops that wait when it asserts
+
+The clock of a disabled lane is gated. Its waiting drops stay until the lane
+is enabled again, and are counted then.
+
 Where requests meet
 -------------------
 
