@@ -102,7 +102,8 @@ model-test:
 CI_GROUPS := ci-function ci-flow d4-ci
 CI_DIR := $(BUILD)/ci
 
-ci-function: function model-test bench bench-selftest depth4 formal eco-function eco-model-test d4-depth-selftest
+ci-function: function model-test bench bench-selftest depth4 formal eco-function eco-model-test d4-depth-selftest \
+	spare-function spare-check-cases
 
 ci-flow: place check-floorplan equiv early eco-layout eco-equiv
 
@@ -231,21 +232,22 @@ $(FLOW_DIR)/units.png: $(ECO_RESULTS)/6_final.gds flow/unit_picture.py
 		$(foreach lef,$(CELL_LEFS),--lef $(lef)) --plan $(PLAN_DIR)/floorplan.json \
 		--out $@ --summary $(FLOW_DIR)/units.txt
 
-# Sign-off from a clean build: both releases to GDS, the sign-off command on each, then the
-# project's own checks on each layout
-# Release 1.1 is the ECO of release 1.0, so one build gives both. The depth-4 part is built
-# beside them with threads of its own, and its sign-off runs last, since each run with --record
-# rewrites runs/signoff.csv. SIGNOFF_FLAGS=--record renews
-# runs/signoff.csv after a change that moves the main figures.
+# Sign-off from a clean build: every release to GDS, the sign-off command on each, then the
+# project's own checks on each layout, and release 1.3 against the release bars
+# Release 1.1 is the ECO of release 1.0 and release 1.3 adds spare cells to release 1.1's layout,
+# so one build gives all three. The depth-4 part is built beside them with threads of its own,
+# and its sign-off runs after them, since each run with --record rewrites runs/signoff.csv.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the main figures.
 SIGNOFF_OUT := build/signoff/$(TOP)
 SIGNOFF_FLAGS ?=
 
 signoff:
 	$(MAKE) clean
-	@echo "signoff: building release 1.0 and 1.1, and the depth-4 part beside them ($(D4_LOG))"
+	@echo "signoff: building releases 1.0, 1.1 and 1.3, and the depth-4 part beside them ($(D4_LOG))"
 	status=0; \
 	( $(MAKE) d4-build > $(D4_LOG) 2>&1; echo $$? > $(D4_LOG).status ) & \
-	$(MAKE) $(VIEWS)/$(TOP).gds $(R11_VIEWS)/$(TOP).gds picture units eco-synth eco-picture || status=1; \
+	$(MAKE) $(VIEWS)/$(TOP).gds $(R11_VIEWS)/$(TOP).gds $(R13_VIEWS)/$(TOP).gds picture units eco-synth eco-picture \
+		spare-picture || status=1; \
 	wait; \
 	tail -5 $(D4_LOG); [ "$$(cat $(D4_LOG).status)" = 0 ] || status=1; \
 	echo "signoff: release 1.0"; \
@@ -256,14 +258,20 @@ signoff:
 	signoff run signoff/$(TOP)_eco.toml $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) eco-own-checks || status=1; \
 	$(MAKE) eco-views-check eco-abstract || status=1; \
+	echo "signoff: release 1.3"; \
+	signoff run $(R13_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) spare-checks || status=1; \
 	$(MAKE) d4-checks || status=1; \
+	echo "signoff: release 1.3, release bars"; \
+	signoff run $(R13_CONFIG) --release --out build/signoff/release_spare || status=1; \
 	echo "signoff: exit status $$status"; \
 	exit $$status
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR)/results $(FLOW_DIR)/logs $(FLOW_DIR)/reports $(FLOW_DIR)/objects \
 		$(PLAN_DIR) $(PLACED_DEF) $(PLACED_NETLIST) $(EQUIV_DIR) $(FINAL_EQUIV_DIR) $(STAMPS) $(VIEWS) \
-		$(R11) $(R11_VIEWS) $(D4) $(D4_LOG) $(D4_LOG).status
+		$(R11) $(R11_VIEWS) $(R13) $(R13_VIEWS) $(D4) $(D4_LOG) $(D4_LOG).status
 
 include eco/eco.mk
+include spare/spare.mk
 include d4/d4.mk

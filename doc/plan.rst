@@ -506,6 +506,319 @@ clock gates), so its insertion delay should fall below 1.0's 163 to 193 ps at
 SS. Each Gray pointer bus has 3 bits (4 at release 1.0) and its own fence.
 The pointer bound is 350 ps, and the layout bound of 180 ps per bit stays.
 
+Release 1.3: spare cells
+------------------------
+
+Release 1.3 is release 1.1 with a pool of spare cells added to its routed
+layout, so that a later fix to the function needs new metal and via masks
+only. Every release 1.1 cell stays where it is, at its size. The pool is
+placed in free sites after the fill is removed, its inputs are tied, and only
+its tie nets are routed. The depth-4 part has no spare cells.
+
+Kinds
+~~~~~
+
+The kinds follow from the fixes that this block is likely to need. The
+release 1.1 ECO, a typical register-block change, used 181 cells of nine
+kinds: 84 AND5x1, 32 AND4x1, 30 INVx1, 28 AO21x1, 2 AND2x2, 2 NOR2x1 and one
+each of NOR3x1, AND3x1 and AND3x4 (``flow/errors_eco.tcl``). Its zero detects
+and address decodes are wide ANDs, and each read data bit took one term more
+through an AO21. The usual metal fixes add to these an inverted bit, a bit
+gated or multiplexed by a condition, a term added to a decode, a bit held or
+retimed by a flop, and a buffered net. Each group holds one cell for each of
+these, with two inverters and two flops, since those are most often needed
+more than once in a fix.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Cell
+     - Use in a fix
+   * - ``inv_a``, ``inv_b``
+     - INVx1
+     - invert a bit, or the select of a multiplexer
+   * - ``buf``
+     - BUFx2
+     - buffer a net, or drive a moved load
+   * - ``nand2``, ``nor2``, ``and2``
+     - NAND2x1, NOR2x1, AND2x2
+     - gate a bit with an enable, add a synchronous reset term
+   * - ``ao21``
+     - AO21x1
+     - add a term to a read data bit or an OR of ANDs
+   * - ``ao22``
+     - AO22x1
+     - a 2:1 multiplexer with ``inv_a`` on the select, or the hold loop of a
+       flop
+   * - ``xor2``
+     - XOR2x2
+     - invert a bit under a condition, a parity term
+   * - ``nor3``, ``and4``, ``and5``
+     - NOR3x1, AND4x1, AND5x1
+     - decode up to five bits, or AND3 with one input on the high tie
+   * - ``flop_a``, ``flop_b``
+     - SDFHx1
+     - hold or retime a bit on ``core_clk``, ``cfg_clk`` or a lane clock
+
+Every spare is an RVT cell. The block has no SLVT cell, so the SLVT share
+stays at 0%. The flops are SDFHx1, the cell of every register in the block,
+so a spare flop times as its neighbours do. The RTL resets every register
+synchronously, as a term ahead of D, so a spare flop has no reset pin and a
+fix takes its reset term from the group's ``and2`` or ``nor2``. A spare
+flop's pins are tied as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Tie
+     - Reason
+   * - CLK
+     - low
+     - The flop adds no load to any clock tree and never switches, so no
+       tree, skew or insertion figure of release 1.1 moves. A fix cuts the
+       tie and joins CLK to the nearest leaf net of the clock that it needs,
+       which adds one sink of about 0.6 fF to that leaf.
+   * - SE, SI
+     - low
+     - The flop is outside every scan chain, so the chains and their shift
+       simulation are those of release 1.1. A fix that wants the flop scanned
+       can join it to a chain by metal (SE to ``scan_en``, SI to a neighbour's
+       output), with the chain's order written down again.
+   * - D
+     - low
+     - A held input, so the flop keeps one state once its clock arrives.
+
+The lanes get the same groups. A fix in a lane buffer, such as a drop count
+or a pointer bit, is plausible, and its flops then take the lane clock.
+
+Count and grouping
+~~~~~~~~~~~~~~~~~~
+
+A group is the 14 spares above and three tie cells: two TIELOx1, which share
+the group's 38 inputs at 19 each, and one TIEHIx1, whose output stays open
+for a fix that needs a constant 1 (an AND4 used as an AND3, say). A group is
+17 cells.
+
+The groups are shared out by each unit's cell count, as in the placement
+picture by unit (Floorplan, Bands), at 28 groups over the whole block, so
+that dense units get more groups. Within a unit, the groups go to the
+centres of its cells (k-means), each moved to the nearest place with room: a
+square of 5.4 um, 1.08 um clear of any macro, that the cells fill to at most
+half. Groups are then added, at the place that serves the most cells, until
+every cell reaches a group within its unit's distance (below). That gives 31
+groups, 527 cells (1.47% of release 1.1's 35,831 placed cells) and 62 tie
+nets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - Groups by share
+     - Groups for reach
+   * - lane 0 to lane 3
+     - 2,795 to 2,844
+     - 2 each
+     - 1 (lane 3)
+   * - source writers, table receivers, banks
+     - 8,226
+     - 7
+     - 1
+   * - release
+     - 3,921
+     - 3
+     - 1
+   * - intake and slot state
+     - 8,006
+     - 6
+     - 0
+   * - registers and reset synchronizers
+     - 3,842
+     - 3
+     - 1
+   * - total
+     - 35,831
+     - 27
+     - 4
+
+``flow/spare_plan.py`` derives the plan from the routed release 1.1 layout and
+the setup slack of its register inputs, and writes ``flow/spare_groups.json``
+and ``flow/spare_groups.tcl``, which are committed. ``make spare-plan``
+derives it again and fails if the committed files differ.
+
+Reach
+~~~~~
+
+A fix puts a spare between a driver and its load. The wire runs from the cut
+to the spare and back, so at a distance *d* from the group it adds, at SS:
+
+    t(d) = 31 ps + 2 x 6.5 kOhm x 0.173 fF/um x d + 32.3 Ohm/um x 0.173 fF/um x d^2
+
+where 31 ps is the AO22x1 at a light load (the slowest of the common kinds),
+6.5 kOhm is the drive of a x1 cell, which drives each half of the wire (the
+original driver and the spare), and 0.173 fF/um and 32.3 Ohm/um are the kit's
+signal wire. A fix at 10, 20, 30 and 40 um costs 54, 78, 104 and 130 ps.
+
+Each unit's distance is the largest step of 10 um at which a fix still leaves
+20 ps on the unit's 5th-percentile setup slack at SS in ``func``, capped at
+40 um, beyond which a fix wants a buffer of its own. The slack was timed on
+the routed release 1.1 layout of run L20 with the project's own extraction
+(``make spare-plan``, ``scripts/endpoint_slack.tcl``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Register inputs
+     - Worst slack (ps)
+     - 5th percentile (ps)
+     - Distance (um)
+     - Fix at that distance (ps)
+   * - lane 0, 1, 2
+     - 1,349 each
+     - 306.6 to 325.6
+     - 368.6 to 393.9
+     - 40
+     - 130
+   * - lane 3
+     - 1,349
+     - 179.2
+     - 296.1
+     - 40
+     - 130
+   * - source writers, table receivers, banks
+     - 2,612
+     - 147.6
+     - 463.5
+     - 40
+     - 130
+   * - release
+     - 1,663
+     - 179.1
+     - 252.4
+     - 40
+     - 130
+   * - intake and slot state
+     - 1,114
+     - 63.0
+     - 178.9
+     - 40
+     - 130
+   * - registers and reset synchronizers
+     - 627
+     - 100.2
+     - 144.4
+     - 30
+     - 104
+   * - clock trees
+     - none
+     -
+     -
+     - 40
+     -
+
+A cell's distance to a group is measured to the farthest cell of that group,
+since a fix may need any kind. The plan allows 5 um for a group's spread when
+it places the centres, and the stage legalises each group within 2.75 um of
+its centre. The own spare check (Verification, Spare pool) measures the
+final layout and fails above the distance of the cell's unit.
+
+Note that a fix on a path below its unit's 5th percentile can take no spare
+at the full distance. The slot state's tightest paths (63 to 179 ps) and the
+register block's (100 to 144 ps) then need the nearest group, which is
+usually closer, or a fix that spends no spare on the path itself. Such a fix
+must be timed before it is committed.
+
+Ties
+~~~~
+
+Each group's inputs are tied to its own two low ties, inside the group's few
+um, so that a metal fix cuts an input off the tie net on M2 or M3 and joins it
+to the function. The outputs stay open. The tie nets are constants with no
+timing arc, so they have no hold or slew to meet, and the sign-off command's
+parasitics and electrical checks take them as routed nets. The router keeps
+them on M2 and M3 with short M4 jumps across crowded rows (about half the tie
+nets have one), never above M4.
+
+Names
+~~~~~
+
+Every spare and tie cell is ``spare_gNN_KIND`` (``spare_g07_xor2``,
+``spare_g07_tie_low_a``), and the tie nets are ``spare_gNN_low_a`` and
+``spare_gNN_low_b``. The stage marks every spare, tie cell and tie net
+``dont_touch`` in the database, so that no later step removes, resizes or
+buffers them, and the chip's ECO team finds them with ``get_cells spare_g*``.
+
+Scan and clocks
+~~~~~~~~~~~~~~~
+
+The spare flops are in no scan chain and on no clock tree (Kinds above). The
+shift simulation through every chain runs on the release 1.3 netlist as on
+release 1.1's. The project's own clock and path checks, which fail a register
+that no clock reaches, leave out a spare flop only while its CLK is on its
+own group's low tie.
+
+Stage
+~~~~~
+
+``make spare-layout`` runs ``flow/spare_cells.tcl`` on the routed release 1.1
+database in a flow variant of its own (``r13``) and saves a database after
+each step:
+
+#. remove the fill (``6_0_spare_unfilled.odb``)
+#. lock every release 1.1 cell, create each group at its centre, tie its
+   inputs, legalise the new cells into free sites, unlock
+   (``6_0_spare_placed.odb``)
+#. route the tie nets (``6_0_spare_routed.odb``)
+#. fill again (``6_1_fill.odb``), then the flow's final report and GDS
+
+Sign-off
+~~~~~~~~
+
+``signoff/leq_spare.toml`` includes the specification's limits unchanged. Its
+frozen table starts from release 1.1's final layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Keep option
+     - Kept
+     - Reason
+   * - ports, pins, pin_order, outline
+     - yes
+     - the abstract must equal release 1.1's
+   * - clock_tree
+     - yes
+     - the spare flops join no tree
+   * - placement
+     - yes
+     - no release 1.1 cell moves or goes
+   * - netlist
+     - no
+     - the pool adds cells and nets by design
+   * - logic
+     - no
+     - the spares are new cells, which this option allows only as buffers,
+       inverter pairs or clones
+   * - base_layers
+     - no
+     - the pool is new base layers, which this release exists to spend
+   * - layers (wires held)
+     - none
+     - the router moves neighbours' wires on any layer to make room for the
+       tie nets
+
+The clock tree comparison counts every added flop as a change to the tree,
+so the 62 spare flops are the only exceptions (``spare_g*_flop_a`` and
+``spare_g*_flop_b``). Their clock pins are on their groups' low ties, which
+the own spare check confirms. The goals were set from this plan before the
+first insertion of these 31 groups: ``cells_added`` at most 527, the pool with
+its ties, and ``nets_rerouted`` at most 372, the 62 tie nets with a margin of
+10 neighbours a group. The release 1.1 ECO moved 22 neighbours for 181 cells,
+about 2 for every 17 cells, so the margin is five times that rate.
+
 RTL freeze
 ----------
 

@@ -73,11 +73,14 @@ foreach instance [get_cells *] {
 }
 puts "check: $registers register clock pins"
 set unclocked 0
+set spare_clocks 0
 set times [dict create]
 foreach {pin kind} $pins {
     set arrivals [rise_arrivals $pin]
     if {![llength $arrivals]} {
-        if {$kind eq "register"} {
+        if {$kind eq "register" && [spare_tied_clock $pin]} {
+            incr spare_clocks
+        } elseif {$kind eq "register"} {
             incr unclocked
         }
         continue
@@ -88,6 +91,9 @@ foreach {pin kind} $pins {
             dict set inverted_pins [get_full_name $pin] $clock
         }
     }
+}
+if {$spare_clocks} {
+    puts "check: $spare_clocks spare flops left out, each with its clock held low by its group's tie"
 }
 if {$unclocked} {
     miss "$unclocked register clock pins are reached by no clock"

@@ -132,6 +132,28 @@ if {$routed_nets} {
     set layout_stage "placed, parasitics estimated"
 }
 
+# Tell a spare flop's clock pin, which a tie cell of its own group holds low
+# Such a flop has no clock until a metal fix joins it to a tree, so a check that wants every
+# register clocked leaves it out, and only while its pin is on the tie.
+proc spare_tied_clock {pin} {
+    set cell [get_cells -of_objects $pin]
+    set group [lindex [regexp -inline {^spare_g\d+_} [get_full_name $cell]] 0]
+    if {$group eq ""} {
+        return 0
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} {
+        return 0
+    }
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+        set tie [get_cells -of_objects $driver]
+        if {[string match ${group}tie_low_* [get_full_name $tie]] && [string match TIELO* [get_property $tie ref_name]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
 # Collect misses and write the report
 set misses {}
 proc miss {text} {

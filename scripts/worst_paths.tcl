@@ -29,12 +29,20 @@ puts "check: $mode mode"
 # Refuse a session in which no rising clock edge reaches a register, since its paths go untimed
 worst_slack -max
 set unclocked {}
+set spare_clocks 0
 foreach pin [all_registers -clock_pins] {
     set paths [[lindex [$pin vertices] 0] path_iterator rise max]
     if {![$paths has_next]} {
-        lappend unclocked [get_full_name $pin]
+        if {[spare_tied_clock $pin]} {
+            incr spare_clocks
+        } else {
+            lappend unclocked [get_full_name $pin]
+        }
     }
     $paths finish
+}
+if {$spare_clocks} {
+    puts "check: $spare_clocks spare flops left out, each with its clock held low by its group's tie"
 }
 if {[llength $unclocked]} {
     miss "[llength $unclocked] register clock pins see no rising clock edge, the first [lindex [lsort $unclocked] 0]"

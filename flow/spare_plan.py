@@ -1,0 +1,279 @@
+#!/usr/bin/env python3
+"""Spare group plan"""
+
+import argparse
+import json
+import os
+import sys
+
+import numpy
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from unit_picture import SKIP, UNITS, label_cells, read_def, read_lef_sizes  # noqa: E402
+
+# Cells of one group, by kind
+KINDS = [
+    ("inv_a", "INVx1_ASAP7_75t_R", ["A"], "Y"),
+    ("inv_b", "INVx1_ASAP7_75t_R", ["A"], "Y"),
+    ("buf", "BUFx2_ASAP7_75t_R", ["A"], "Y"),
+    ("nand2", "NAND2x1_ASAP7_75t_R", ["A", "B"], "Y"),
+    ("nor2", "NOR2x1_ASAP7_75t_R", ["A", "B"], "Y"),
+    ("and2", "AND2x2_ASAP7_75t_R", ["A", "B"], "Y"),
+    ("ao21", "AO21x1_ASAP7_75t_R", ["A1", "A2", "B"], "Y"),
+    ("ao22", "AO22x1_ASAP7_75t_R", ["A1", "A2", "B1", "B2"], "Y"),
+    ("xor2", "XOR2x2_ASAP7_75t_R", ["A", "B"], "Y"),
+    ("nor3", "NOR3x1_ASAP7_75t_R", ["A", "B", "C"], "Y"),
+    ("and4", "AND4x1_ASAP7_75t_R", ["A", "B", "C", "D"], "Y"),
+    ("and5", "AND5x1_ASAP7_75t_R", ["A", "B", "C", "D", "E"], "Y"),
+    ("flop_a", "SDFHx1_ASAP7_75t_R", ["D", "SI", "SE", "CLK"], "QN"),
+    ("flop_b", "SDFHx1_ASAP7_75t_R", ["D", "SI", "SE", "CLK"], "QN"),
+]
+
+# Tie cells of one group
+# Two low ties share the inputs, about 19 each; the high tie stays open for a fix that needs a 1.
+TIES = [
+    ("tie_low_a", "TIELOx1_ASAP7_75t_R", "L"),
+    ("tie_low_b", "TIELOx1_ASAP7_75t_R", "L"),
+    ("tie_high", "TIEHIx1_ASAP7_75t_R", "H"),
+]
+
+# Cost of a fix at SS: the spare's delay at a light load, and a wire of the distance to the
+# spare and back, driven by a x1 driver and by the spare (the kit's signal wire, Liberty at SS)
+FIX_GATE_PS = 31.0
+FIX_DRIVE_KOHM = 6.5
+WIRE_FF_PER_UM = 0.173
+WIRE_KOHM_PER_UM = 0.0323
+FIX_MARGIN_PS = 20.0
+SLACK_PERCENTILE = 5.0
+DISTANCE_STEP = 10.0
+DISTANCE_CAP = 40.0
+
+
+def fix_cost(distance):
+    return (FIX_GATE_PS + 2 * FIX_DRIVE_KOHM * WIRE_FF_PER_UM * distance
+            + WIRE_KOHM_PER_UM * WIRE_FF_PER_UM * distance ** 2)
+
+
+def unit_distances(slack_path, label):
+    """Largest distance for each unit whose fix still meets its low-percentile setup slack"""
+    slacks = {unit: [] for unit, _pattern in UNITS}
+    for line in open(slack_path):
+        if line.startswith("#"):
+            continue
+        pin, _x, _y, slack = line.split()
+        instance, name = pin.rsplit("/", 1)
+        if name in ("SI", "SE") or slack.lower() in ("inf", "-inf") or abs(float(slack)) > 1e5:
+            continue
+        unit = label.get(instance.replace("\\", ""))
+        if unit is not None:
+            slacks[unit].append(float(slack))
+    table = []
+    for unit, values in slacks.items():
+        if not values:
+            table.append({"unit": unit, "endpoints": 0, "distance_um": DISTANCE_CAP})
+            continue
+        low = float(numpy.percentile(values, SLACK_PERCENTILE))
+        distance = DISTANCE_CAP
+        while distance > DISTANCE_STEP and fix_cost(distance) > low - FIX_MARGIN_PS:
+            distance -= DISTANCE_STEP
+        table.append({"unit": unit, "endpoints": len(values), "worst_ps": round(min(values), 1),
+                      "low_ps": round(low, 1), "cost_ps": round(fix_cost(distance), 1), "distance_um": distance})
+    return table
+
+
+# Group outline after legalisation, allowed for around each centre (um)
+GROUP_REACH = 5.0
+
+# Centres go where a window of 5 x 5 bins of 1.08 um is at most half filled, off the macros
+SEARCH_STEP = 1.08
+ROOM_WINDOW = 5
+ROOM_FILL = 0.5
+MACRO_KEEPOUT = 1.08
+
+
+def tie_assignment():
+    """Input pins of a group, split between the two low ties in kind order"""
+    pins = [(kind, pin) for kind, _master, inputs, _output in KINDS for pin in inputs]
+    half = (len(pins) + 1) // 2
+    return {"tie_low_a": pins[:half], "tie_low_b": pins[half:]}
+
+
+def function_cells(cells, label, sizes):
+    names, points, units = [], [], []
+    for name, (master, x, y, _orient) in cells.items():
+        if SKIP.search(name) or master not in sizes or name.startswith("spare_"):
+            continue
+        width, height = sizes[master]
+        if width * height > 10.0:
+            continue
+        unit = label.get(name)
+        if unit is None:
+            sys.exit(f"spare plan: FAIL, cell {name} belongs to no unit")
+        names.append(name)
+        points.append((x + width / 2, y + height / 2))
+        units.append(unit)
+    return names, numpy.array(points), units
+
+
+def weighted_centres(points, count):
+    """Centres of a unit's cells by k-means, seeded by farthest points"""
+    centres = [points[numpy.argmin(points[:, 0] + points[:, 1])]]
+    while len(centres) < count:
+        distance = numpy.min([numpy.abs(points - centre).sum(axis=1) for centre in centres], axis=0)
+        centres.append(points[numpy.argmax(distance)])
+    centres = numpy.array(centres, dtype=float)
+    for _ in range(50):
+        nearest = numpy.argmin([numpy.abs(points - centre).sum(axis=1) for centre in centres], axis=0)
+        moved = numpy.array([numpy.median(points[nearest == index], axis=0) if numpy.any(nearest == index)
+                             else centres[index] for index in range(count)])
+        if numpy.allclose(moved, centres):
+            break
+        centres = moved
+    return centres
+
+
+def roomy_places(cells, sizes, die):
+    """Bin centres whose surrounding window is at most ROOM_FILL occupied, macros counted full"""
+    columns = int(die[2] / SEARCH_STEP) + 1
+    rows = int(die[3] / SEARCH_STEP) + 1
+    used = numpy.zeros((columns, rows))
+    for name, (master, x, y, _orient) in cells.items():
+        if SKIP.search(name) or master not in sizes or name.startswith("spare_"):
+            continue
+        width, height = sizes[master]
+        if width * height > 10.0:
+            width += 2 * MACRO_KEEPOUT
+            height += 2 * MACRO_KEEPOUT
+            x -= MACRO_KEEPOUT
+            y -= MACRO_KEEPOUT
+        for column in range(max(0, int(x / SEARCH_STEP)), min(columns, int((x + width) / SEARCH_STEP) + 1)):
+            for row in range(max(0, int(y / SEARCH_STEP)), min(rows, int((y + height) / SEARCH_STEP) + 1)):
+                left = max(x, column * SEARCH_STEP)
+                right = min(x + width, (column + 1) * SEARCH_STEP)
+                bottom = max(y, row * SEARCH_STEP)
+                top = min(y + height, (row + 1) * SEARCH_STEP)
+                if right > left and top > bottom:
+                    used[column, row] += (right - left) * (top - bottom)
+    half = ROOM_WINDOW // 2
+    places = []
+    for column in range(half, columns - half):
+        for row in range(half, rows - half):
+            window = used[column - half:column + half + 1, row - half:row + half + 1]
+            if window.sum() <= ROOM_FILL * window.size * SEARCH_STEP ** 2 and window.max() < SEARCH_STEP ** 2:
+                places.append(((column + 0.5) * SEARCH_STEP, (row + 0.5) * SEARCH_STEP))
+    return numpy.array(places)
+
+
+def uncovered(points, limits, centres):
+    if not len(centres):
+        return numpy.ones(len(points), bool)
+    distance = numpy.min([numpy.abs(points - centre).sum(axis=1) for centre in centres], axis=0)
+    return distance > limits
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--def", dest="def_path", required=True)
+    parser.add_argument("--lef", action="append", required=True)
+    parser.add_argument("--slack", required=True, help="setup slack at each register input, SS")
+    parser.add_argument("--groups", type=int, required=True, help="groups shared out by cell count")
+    parser.add_argument("--run", required=True)
+    parser.add_argument("--json", required=True)
+    parser.add_argument("--tcl", required=True)
+    args = parser.parse_args()
+
+    sizes = read_lef_sizes(args.lef)
+    die, cells, nets = read_def(args.def_path)
+    # Units by name, then by their nets' neighbours
+    label = label_cells(cells, nets)
+    names, points, units = function_cells(cells, label, sizes)
+    units = numpy.array(units)
+    print(f"spare plan: {len(names)} cells of the function in {args.def_path}")
+
+    # Derive each unit's distance from its setup slack
+    derivation = unit_distances(args.slack, label)
+    distances = {row["unit"]: row["distance_um"] for row in derivation}
+    for row in derivation:
+        print(f"spare plan: {row['unit']}: {row['endpoints']} register inputs, "
+              f"{SLACK_PERCENTILE:g}% below {row.get('low_ps', '-')} ps, {row['distance_um']:g} um "
+              f"(fix {row.get('cost_ps', '-')} ps)")
+    limits = numpy.array([distances[unit] for unit in units]) - GROUP_REACH
+
+    # Places with room for a group beside the cells
+    places = roomy_places(cells, sizes, die)
+    print(f"spare plan: {len(places)} places with room for a group")
+
+    # Share the groups out by each unit's cell count
+    counts = {unit: int(numpy.sum(units == unit)) for unit in distances}
+    shared = [unit for unit in distances if unit != "clock trees"]
+    total = sum(counts[unit] for unit in shared)
+    groups = []
+    for unit in shared:
+        share = max(1, round(args.groups * counts[unit] / total))
+        for centre in weighted_centres(points[units == unit], share):
+            centre = places[numpy.argmin(numpy.abs(places - centre).sum(axis=1))]
+            groups.append({"unit": unit, "x": float(centre[0]), "y": float(centre[1]), "reason": "share"})
+        print(f"spare plan: {unit}: {counts[unit]} cells, {share} groups by share")
+
+    # Add groups until every cell reaches one within its unit's distance
+    candidates = places
+    centres = [numpy.array([group["x"], group["y"]]) for group in groups]
+    left = uncovered(points, limits, centres)
+    while left.any():
+        far = points[left]
+        reach = limits[left]
+        gained = [int(numpy.sum(numpy.abs(far - candidate).sum(axis=1) <= reach)) for candidate in candidates]
+        best = candidates[int(numpy.argmax(gained))]
+        nearest = numpy.argmin(numpy.abs(points - best).sum(axis=1))
+        groups.append({"unit": str(units[nearest]), "x": float(best[0]), "y": float(best[1]), "reason": "reach"})
+        centres.append(best)
+        left = uncovered(points, limits, centres)
+    print(f"spare plan: {sum(group['reason'] == 'reach' for group in groups)} groups added for reach")
+
+    # Name the groups from south-west to north-east
+    groups.sort(key=lambda group: (round(group["y"] / 10.0), group["x"]))
+    for index, group in enumerate(groups):
+        group["name"] = f"spare_g{index:02d}"
+        group["x"] = round(group["x"], 3)
+        group["y"] = round(group["y"], 3)
+
+    ties = tie_assignment()
+    cells_per_group = len(KINDS) + len(TIES)
+    plan = {
+        "generated_by": f"flow/spare_plan.py --groups {args.groups} from the release 1.1 layout of run {args.run}; do not edit",
+        "kinds": [{"kind": kind, "master": master, "inputs": inputs, "output": output}
+                  for kind, master, inputs, output in KINDS],
+        "ties": [{"kind": kind, "master": master, "output": output,
+                  "drives": [f"{name}/{pin}" for name, pin in ties.get(kind, [])]}
+                 for kind, master, output in TIES],
+        "distances_um": distances,
+        "derivation": derivation,
+        "unit_patterns": {unit: pattern for unit, pattern in UNITS},
+        "cells_per_group": cells_per_group,
+        "pool_cells": cells_per_group * len(groups),
+        "tie_nets": 2 * len(groups),
+        "groups": [{key: group[key] for key in ("name", "unit", "x", "y", "reason")} for group in groups],
+    }
+    with open(args.json, "w") as file:
+        json.dump(plan, file, indent=1)
+        file.write("\n")
+
+    with open(args.tcl, "w") as file:
+        file.write(f"# Spare groups, generated by {plan['generated_by']}\n\n")
+        file.write("set spare_kinds {\n")
+        for kind, master, inputs, output in KINDS:
+            file.write(f"    {{{kind} {master} {{{' '.join(inputs)}}} {output}}}\n")
+        file.write("}\n\nset spare_ties {\n")
+        for kind, master, output in TIES:
+            drives = " ".join(f"{name}/{pin}" for name, pin in ties.get(kind, []))
+            file.write(f"    {{{kind} {master} {output} {{{drives}}}}}\n")
+        file.write("}\n\nset spare_groups {\n")
+        for group in groups:
+            file.write(f"    {{{group['name']} {group['x']} {group['y']}}}\n")
+        file.write("}\n")
+    print(f"spare plan: {len(groups)} groups of {cells_per_group} cells, {plan['pool_cells']} cells, "
+          f"{plan['tie_nets']} tie nets; {args.json}, {args.tcl}")
+
+
+if __name__ == "__main__":
+    main()
