@@ -525,9 +525,8 @@ each of NOR3x1, AND3x1 and AND3x4 (``flow/errors_eco.tcl``). Its zero detects
 and address decodes are wide ANDs, and each read data bit took one term more
 through an AO21. The usual metal fixes add to these an inverted bit, a bit
 gated or multiplexed by a condition, a term added to a decode, a bit held or
-retimed by a flop, and a buffered net. Each group holds one cell for each of
-these, with two inverters and two flops, since those are most often needed
-more than once in a fix.
+retimed by a flop, a buffered net and a hold fix. Each group holds one cell
+for each of these, three inverters and two flops.
 
 .. list-table::
    :header-rows: 1
@@ -535,28 +534,34 @@ more than once in a fix.
    * - Kind
      - Cell
      - Use in a fix
-   * - ``inv_a``, ``inv_b``
+   * - ``inv_a``, ``inv_b``, ``inv_c``
      - INVx1
-     - invert a bit, or the select of a multiplexer
+     - invert a bit or a multiplexer's select, or give a flop's Q, since
+       SDFHx1 has only QN
    * - ``buf``
-     - BUFx2
-     - buffer a net, or drive a moved load
+     - BUFx4
+     - buffer a net or drive a wide fan-out, as the ECO's AND3x4 did
    * - ``nand2``, ``nor2``, ``and2``
      - NAND2x1, NOR2x1, AND2x2
      - gate a bit with an enable, add a synchronous reset term
    * - ``ao21``
      - AO21x1
-     - add a term to a read data bit or an OR of ANDs
+     - add a term to a read data bit or an OR of ANDs, or an OR2 with one
+       input on the high tie
    * - ``ao22``
      - AO22x1
-     - a 2:1 multiplexer with ``inv_a`` on the select, or the hold loop of a
-       flop
+     - a 2:1 multiplexer with an inverter on the select, or a flop's hold
+       loop
    * - ``xor2``
      - XOR2x2
-     - invert a bit under a condition, a parity term
+     - invert a bit under a condition, a compare or parity term
    * - ``nor3``, ``and4``, ``and5``
      - NOR3x1, AND4x1, AND5x1
-     - decode up to five bits, or AND3 with one input on the high tie
+     - decode up to five bits; an AND3 is an AND4 with one input on the high
+       tie, and an OR3 a NOR3 and an inverter
+   * - ``hold``
+     - HB1xp67
+     - a hold fix, above all where a fix joins a spare flop to a clock leaf
    * - ``flop_a``, ``flop_b``
      - SDFHx1
      - hold or retime a bit on ``core_clk``, ``cfg_clk`` or a lane clock
@@ -565,8 +570,9 @@ Every spare is an RVT cell. The block has no SLVT cell, so the SLVT share
 stays at 0%. The flops are SDFHx1, the cell of every register in the block,
 so a spare flop times as its neighbours do. The RTL resets every register
 synchronously, as a term ahead of D, so a spare flop has no reset pin and a
-fix takes its reset term from the group's ``and2`` or ``nor2``. A spare
-flop's pins are tied as follows:
+fix takes its reset term from the group's ``and2`` or ``nor2``. There is no
+spare clock gate: a fix that enables a register uses the hold loop through
+``ao22``. A spare flop's pins are tied as follows:
 
 .. list-table::
    :header-rows: 1
@@ -578,8 +584,8 @@ flop's pins are tied as follows:
      - low
      - The flop adds no load to any clock tree and never switches, so no
        tree, skew or insertion figure of release 1.1 moves. A fix cuts the
-       tie and joins CLK to the nearest leaf net of the clock that it needs,
-       which adds one sink of about 0.6 fF to that leaf.
+       tie and joins CLK to the nearest leaf net of the clock that it needs
+       (Using a spare in the integration notes gives the cost).
    * - SE, SI
      - low
      - The flop is outside every scan chain, so the chains and their shift
@@ -590,26 +596,26 @@ flop's pins are tied as follows:
      - low
      - A held input, so the flop keeps one state once its clock arrives.
 
-The lanes get the same groups. A fix in a lane buffer, such as a drop count
-or a pointer bit, is plausible, and its flops then take the lane clock.
+The lanes get the same groups. A fix in a lane buffer, such as a pointer
+compare, a drop count bit or a flag held for a cycle, is plausible, and its
+flops then take the lane clock.
 
 Count and grouping
 ~~~~~~~~~~~~~~~~~~
 
-A group is the 14 spares above and three tie cells: two TIELOx1, which share
-the group's 38 inputs at 19 each, and one TIEHIx1, whose output stays open
-for a fix that needs a constant 1 (an AND4 used as an AND3, say). A group is
-17 cells.
+A group is the 16 spares above and three tie cells: two TIELOx1, which share
+the group's 40 inputs at 20 each, and one TIEHIx1, whose output stays open
+for a fix that needs a constant 1. A group is 19 cells.
 
 The groups are shared out by each unit's cell count, as in the placement
 picture by unit (Floorplan, Bands), at 28 groups over the whole block, so
 that dense units get more groups. Within a unit, the groups go to the
 centres of its cells (k-means), each moved to the nearest place with room: a
 square of 5.4 um, 1.08 um clear of any macro, that the cells fill to at most
-half. Groups are then added, at the place that serves the most cells, until
-every cell reaches a group within its unit's distance (below). That gives 31
-groups, 527 cells (1.47% of release 1.1's 35,831 placed cells) and 62 tie
-nets.
+55%. Groups are then added, at the place that serves the most cells, until
+every cell reaches a group within its unit's distance (below), less 5 um for
+the group's own spread. That gives 38 groups, 722 cells (2.0% of release
+1.1's 35,831 placed cells) and 76 tie nets.
 
 .. list-table::
    :header-rows: 1
@@ -629,43 +635,73 @@ nets.
    * - release
      - 3,921
      - 3
-     - 1
+     - 3
    * - intake and slot state
      - 8,006
      - 6
-     - 0
+     - 1
    * - registers and reset synchronizers
      - 3,842
      - 3
+     - 4
+   * - clock trees
+     - 584
+     - 0
      - 1
    * - total
      - 35,831
      - 27
-     - 4
+     - 11
 
-``flow/spare_plan.py`` derives the plan from the routed release 1.1 layout and
-the setup slack of its register inputs, and writes ``flow/spare_groups.json``
-and ``flow/spare_groups.tcl``, which are committed. ``make spare-plan``
-derives it again and fails if the committed files differ.
+By kind, the pool holds 114 INVx1, 76 SDFHx1, 76 TIELOx1 and 38 of each other
+kind. ``flow/spare_plan.py`` derives the plan from the routed release 1.1
+layout, the setup slack of its register inputs and the cost of a fix, and
+writes ``flow/spare_groups.json`` and ``flow/spare_groups.tcl``, which are
+committed. ``make spare-plan`` derives it again and fails if the committed
+files differ.
 
 Reach
 ~~~~~
 
 A fix puts a spare between a driver and its load. The wire runs from the cut
-to the spare and back, so at a distance *d* from the group it adds, at SS:
+to the spare and back, so a group at a distance *d* adds the spare's delay
+and two wires of *d*. ``scripts/fix_cost.tcl`` times that chain for every
+kind at SS: an INVx1 driver with 20 ps of input slew drives a wire of *d* to
+the spare, which drives a wire of *d* to a 1 fF load, with the kit's signal
+wire of 0.173 fF/um (its 32.3 Ohm/um added as r c d^2), less the same INVx1
+driving the load alone. AND5x1 is the slowest kind, and its cost is taken for
+every unit, since a fix may need any kind:
 
-    t(d) = 31 ps + 2 x 6.5 kOhm x 0.173 fF/um x d + 32.3 Ohm/um x 0.173 fF/um x d^2
+.. list-table::
+   :header-rows: 1
 
-where 31 ps is the AO22x1 at a light load (the slowest of the common kinds),
-6.5 kOhm is the drive of a x1 cell, which drives each half of the wire (the
-original driver and the spare), and 0.173 fF/um and 32.3 Ohm/um are the kit's
-signal wire. A fix at 10, 20, 30 and 40 um costs 54, 78, 104 and 130 ps.
+   * - Distance
+     - 10 um
+     - 20 um
+     - 30 um
+     - 40 um
+   * - AND5x1 (slowest)
+     - 101.0 ps
+     - 128.8 ps
+     - 157.9 ps
+     - 188.5 ps
+   * - AO21x1
+     - 66.3 ps
+     - 95.0 ps
+     - 123.8 ps
+     - 153.2 ps
+   * - INVx1
+     - 39.2 ps
+     - 68.8 ps
+     - 100.7 ps
+     - 132.1 ps
 
-Each unit's distance is the largest step of 10 um at which a fix still leaves
-20 ps on the unit's 5th-percentile setup slack at SS in ``func``, capped at
-40 um, beyond which a fix wants a buffer of its own. The slack was timed on
-the routed release 1.1 layout of run L20 with the project's own extraction
-(``make spare-plan``, ``scripts/endpoint_slack.tcl``).
+Each unit's distance is the largest step of 10 um at which that fix still
+leaves 10 ps on the unit's 5th-percentile setup slack at SS in ``func``,
+capped at 40 um, beyond which a fix wants a buffer of its own. The 10 ps
+allow for a route about 4 um longer than the distance. The slack was timed
+on the routed release 1.1 layout of run L20 with the project's own extraction
+(``scripts/endpoint_slack.tcl``, run by ``make spare-plan``).
 
 .. list-table::
    :header-rows: 1
@@ -675,72 +711,65 @@ the routed release 1.1 layout of run L20 with the project's own extraction
      - Worst slack (ps)
      - 5th percentile (ps)
      - Distance (um)
-     - Fix at that distance (ps)
    * - lane 0, 1, 2
      - 1,349 each
      - 306.6 to 325.6
      - 368.6 to 393.9
      - 40
-     - 130
    * - lane 3
      - 1,349
      - 179.2
      - 296.1
      - 40
-     - 130
    * - source writers, table receivers, banks
      - 2,612
      - 147.6
      - 463.5
      - 40
-     - 130
    * - release
      - 1,663
      - 179.1
      - 252.4
      - 40
-     - 130
    * - intake and slot state
      - 1,114
      - 63.0
      - 178.9
-     - 40
-     - 130
+     - 30
    * - registers and reset synchronizers
      - 627
      - 100.2
      - 144.4
-     - 30
-     - 104
+     - 20
    * - clock trees
      - none
      -
      -
      - 40
-     -
 
 A cell's distance to a group is measured to the farthest cell of that group,
-since a fix may need any kind. The plan allows 5 um for a group's spread when
-it places the centres, and the stage legalises each group within 2.75 um of
-its centre. The own spare check (Verification, Spare pool) measures the
-final layout and fails above the distance of the cell's unit.
+since a fix may need any kind. The own spare check (Verification of the
+latency equalizer, section Spare pool) measures the final layout and fails
+above the distance of the cell's unit. It also reports how many complete
+groups lie within that distance of each cell, which bounds the largest fix
+that one place can take.
 
-Note that a fix on a path below its unit's 5th percentile can take no spare
-at the full distance. The slot state's tightest paths (63 to 179 ps) and the
-register block's (100 to 144 ps) then need the nearest group, which is
-usually closer, or a fix that spends no spare on the path itself. Such a fix
-must be timed before it is committed.
+Note that a fix on a path below its unit's 5th percentile cannot take an
+AND5 at the full distance. The slot state's tightest paths (63 to 179 ps) and
+the register block's (100 to 144 ps) then need a nearer group, a faster kind
+(an AO21 at 20 um costs 95 ps) or a fix that spends no spare on the path
+itself. Every fix must be timed before it is committed.
 
 Ties
 ~~~~
 
 Each group's inputs are tied to its own two low ties, inside the group's few
-um, so that a metal fix cuts an input off the tie net on M2 or M3 and joins it
-to the function. The outputs stay open. The tie nets are constants with no
-timing arc, so they have no hold or slew to meet, and the sign-off command's
-parasitics and electrical checks take them as routed nets. The router keeps
-them on M2 and M3 with short M4 jumps across crowded rows (about half the tie
-nets have one), never above M4.
+um, so that a metal fix cuts an input off the tie net and joins it to the
+function. A flop's D goes to the first tie and its SI, SE and CLK to the
+second. The outputs stay open. The tie nets are constants with no timing
+arc, so they have no hold or slew to meet. The router keeps them on M2 and
+M3, with short M4 jumps (under 1 um) over the rows where the flops' own M2
+bars leave no track, and never above M4.
 
 Names
 ~~~~~
@@ -749,16 +778,19 @@ Every spare and tie cell is ``spare_gNN_KIND`` (``spare_g07_xor2``,
 ``spare_g07_tie_low_a``), and the tie nets are ``spare_gNN_low_a`` and
 ``spare_gNN_low_b``. The stage marks every spare, tie cell and tie net
 ``dont_touch`` in the database, so that no later step removes, resizes or
-buffers them, and the chip's ECO team finds them with ``get_cells spare_g*``.
+buffers them, and the written constraints of the hand-off views carry the
+same mark by name. The chip's ECO team finds them with ``get_cells
+spare_g*``.
 
 Scan and clocks
 ~~~~~~~~~~~~~~~
 
 The spare flops are in no scan chain and on no clock tree (Kinds above). The
 shift simulation through every chain runs on the release 1.3 netlist as on
-release 1.1's. The project's own clock and path checks, which fail a register
-that no clock reaches, leave out a spare flop only while its CLK is on its
-own group's low tie.
+release 1.1's. The project's own clock, path and scan checks, which fail a
+register that no clock reaches or that no chain holds, leave out a spare flop
+only while its CLK (and for the scan check its SE and SI) is on its own
+group's low tie.
 
 Stage
 ~~~~~
@@ -795,6 +827,10 @@ frozen table starts from release 1.1's final layout:
    * - placement
      - yes
      - no release 1.1 cell moves or goes
+   * - layers M6 to M9 and their vias
+     - yes
+     - the tie nets stay on M4 and below, and the neighbours that the router
+       moves to make room for them stay under M6
    * - netlist
      - no
      - the pool adds cells and nets by design
@@ -805,19 +841,15 @@ frozen table starts from release 1.1's final layout:
    * - base_layers
      - no
      - the pool is new base layers, which this release exists to spend
-   * - layers (wires held)
-     - none
-     - the router moves neighbours' wires on any layer to make room for the
-       tie nets
 
 The clock tree comparison counts every added flop as a change to the tree,
-so the 62 spare flops are the only exceptions (``spare_g*_flop_a`` and
+so the 76 spare flops are the only exceptions (``spare_g*_flop_a`` and
 ``spare_g*_flop_b``). Their clock pins are on their groups' low ties, which
-the own spare check confirms. The goals were set from this plan before the
-first insertion of these 31 groups: ``cells_added`` at most 527, the pool with
-its ties, and ``nets_rerouted`` at most 372, the 62 tie nets with a margin of
-10 neighbours a group. The release 1.1 ECO moved 22 neighbours for 181 cells,
-about 2 for every 17 cells, so the margin is five times that rate.
+the own spare check confirms. The goals follow from this plan:
+``cells_added`` at most 722, the pool with its ties, and ``nets_rerouted`` at
+most 456, the 76 tie nets with a margin of 10 neighbours a group. The release
+1.1 ECO moved 22 neighbours for 181 cells, about 2 for every 17 cells, so the
+margin is five times that rate.
 
 RTL freeze
 ----------

@@ -3,7 +3,8 @@
 set spare_kinds {
     {inv_a INVx1_ASAP7_75t_R {A} Y}
     {inv_b INVx1_ASAP7_75t_R {A} Y}
-    {buf BUFx2_ASAP7_75t_R {A} Y}
+    {inv_c INVx1_ASAP7_75t_R {A} Y}
+    {buf BUFx4_ASAP7_75t_R {A} Y}
     {nand2 NAND2x1_ASAP7_75t_R {A B} Y}
     {nor2 NOR2x1_ASAP7_75t_R {A B} Y}
     {and2 AND2x2_ASAP7_75t_R {A B} Y}
@@ -13,46 +14,54 @@ set spare_kinds {
     {nor3 NOR3x1_ASAP7_75t_R {A B C} Y}
     {and4 AND4x1_ASAP7_75t_R {A B C D} Y}
     {and5 AND5x1_ASAP7_75t_R {A B C D E} Y}
+    {hold HB1xp67_ASAP7_75t_R {A} Y}
     {flop_a SDFHx1_ASAP7_75t_R {D SI SE CLK} QN}
     {flop_b SDFHx1_ASAP7_75t_R {D SI SE CLK} QN}
 }
 
 set spare_ties {
-    {tie_low_a TIELOx1_ASAP7_75t_R L {inv_a/A inv_b/A buf/A nand2/A nand2/B nor2/A nor2/B and2/A and2/B ao21/A1 ao21/A2 ao21/B ao22/A1 ao22/A2 ao22/B1 ao22/B2 xor2/A xor2/B nor3/A}}
-    {tie_low_b TIELOx1_ASAP7_75t_R L {nor3/B nor3/C and4/A and4/B and4/C and4/D and5/A and5/B and5/C and5/D and5/E flop_a/D flop_a/SI flop_a/SE flop_a/CLK flop_b/D flop_b/SI flop_b/SE flop_b/CLK}}
+    {tie_low_a TIELOx1_ASAP7_75t_R L {inv_a/A inv_b/A inv_c/A buf/A nand2/A nand2/B nor2/A nor2/B and2/A and2/B ao21/A1 ao21/A2 ao21/B ao22/A1 ao22/A2 ao22/B1 ao22/B2 xor2/A flop_a/D flop_b/D}}
+    {tie_low_b TIELOx1_ASAP7_75t_R L {xor2/B nor3/A nor3/B nor3/C and4/A and4/B and4/C and4/D and5/A and5/B and5/C and5/D and5/E hold/A flop_a/SI flop_a/SE flop_a/CLK flop_b/SI flop_b/SE flop_b/CLK}}
     {tie_high TIEHIx1_ASAP7_75t_R H {}}
 }
 
 set spare_groups {
     {spare_g00 150.66 2.7}
     {spare_g01 25.38 7.02}
-    {spare_g02 115.02 13.5}
-    {spare_g03 65.34 15.66}
-    {spare_g04 78.3 24.3}
-    {spare_g05 139.86 23.22}
-    {spare_g06 160.38 17.82}
-    {spare_g07 18.9 36.18}
-    {spare_g08 2.7 57.78}
-    {spare_g09 32.94 64.26}
-    {spare_g10 59.94 64.26}
-    {spare_g11 79.38 61.02}
-    {spare_g12 111.78 61.02}
-    {spare_g13 165.78 62.1}
-    {spare_g14 171.18 59.94}
-    {spare_g15 2.7 67.5}
-    {spare_g16 14.58 69.66}
-    {spare_g17 17.82 65.34}
-    {spare_g18 77.22 70.74}
+    {spare_g02 115.02 11.34}
+    {spare_g03 151.74 12.42}
+    {spare_g04 65.34 15.66}
+    {spare_g05 77.22 34.02}
+    {spare_g06 19.98 36.18}
+    {spare_g07 138.78 41.58}
+    {spare_g08 172.26 42.66}
+    {spare_g09 2.7 57.78}
+    {spare_g10 18.9 63.18}
+    {spare_g11 32.94 64.26}
+    {spare_g12 79.38 59.94}
+    {spare_g13 81.54 59.94}
+    {spare_g14 110.7 61.02}
+    {spare_g15 165.78 62.1}
+    {spare_g16 52.38 70.74}
+    {spare_g17 61.02 69.66}
+    {spare_g18 77.22 71.82}
     {spare_g19 115.02 65.34}
-    {spare_g20 48.06 77.22}
-    {spare_g21 48.06 75.06}
-    {spare_g22 81.54 79.38}
-    {spare_g23 136.62 83.7}
-    {spare_g24 41.58 89.1}
-    {spare_g25 170.1 93.42}
-    {spare_g26 16.74 106.38}
-    {spare_g27 65.34 113.94}
-    {spare_g28 88.02 106.38}
-    {spare_g29 152.82 112.86}
-    {spare_g30 139.86 118.26}
+    {spare_g20 5.94 81.54}
+    {spare_g21 22.14 75.06}
+    {spare_g22 37.26 84.78}
+    {spare_g23 63.18 84.78}
+    {spare_g24 63.18 84.78}
+    {spare_g25 136.62 83.7}
+    {spare_g26 2.7 94.5}
+    {spare_g27 35.1 90.18}
+    {spare_g28 41.58 90.18}
+    {spare_g29 170.1 92.34}
+    {spare_g30 16.74 106.38}
+    {spare_g31 64.26 112.86}
+    {spare_g32 88.02 106.38}
+    {spare_g33 96.66 108.54}
+    {spare_g34 152.82 112.86}
+    {spare_g35 10.26 116.1}
+    {spare_g36 12.42 117.18}
+    {spare_g37 139.86 118.26}
 }

@@ -15,7 +15,8 @@ from unit_picture import SKIP, UNITS, label_cells, read_def, read_lef_sizes  # n
 KINDS = [
     ("inv_a", "INVx1_ASAP7_75t_R", ["A"], "Y"),
     ("inv_b", "INVx1_ASAP7_75t_R", ["A"], "Y"),
-    ("buf", "BUFx2_ASAP7_75t_R", ["A"], "Y"),
+    ("inv_c", "INVx1_ASAP7_75t_R", ["A"], "Y"),
+    ("buf", "BUFx4_ASAP7_75t_R", ["A"], "Y"),
     ("nand2", "NAND2x1_ASAP7_75t_R", ["A", "B"], "Y"),
     ("nor2", "NOR2x1_ASAP7_75t_R", ["A", "B"], "Y"),
     ("and2", "AND2x2_ASAP7_75t_R", ["A", "B"], "Y"),
@@ -25,36 +26,45 @@ KINDS = [
     ("nor3", "NOR3x1_ASAP7_75t_R", ["A", "B", "C"], "Y"),
     ("and4", "AND4x1_ASAP7_75t_R", ["A", "B", "C", "D"], "Y"),
     ("and5", "AND5x1_ASAP7_75t_R", ["A", "B", "C", "D", "E"], "Y"),
+    ("hold", "HB1xp67_ASAP7_75t_R", ["A"], "Y"),
     ("flop_a", "SDFHx1_ASAP7_75t_R", ["D", "SI", "SE", "CLK"], "QN"),
     ("flop_b", "SDFHx1_ASAP7_75t_R", ["D", "SI", "SE", "CLK"], "QN"),
 ]
 
 # Tie cells of one group
-# Two low ties share the inputs, about 19 each; the high tie stays open for a fix that needs a 1.
+# Two low ties share the inputs, 20 each; the high tie stays open for a fix that needs a 1.
 TIES = [
     ("tie_low_a", "TIELOx1_ASAP7_75t_R", "L"),
     ("tie_low_b", "TIELOx1_ASAP7_75t_R", "L"),
     ("tie_high", "TIEHIx1_ASAP7_75t_R", "H"),
 ]
 
-# Cost of a fix at SS: the spare's delay at a light load, and a wire of the distance to the
-# spare and back, driven by a x1 driver and by the spare (the kit's signal wire, Liberty at SS)
-FIX_GATE_PS = 31.0
-FIX_DRIVE_KOHM = 6.5
-WIRE_FF_PER_UM = 0.173
-WIRE_KOHM_PER_UM = 0.0323
-FIX_MARGIN_PS = 20.0
+# A fix must leave this much of a unit's low-percentile setup slack at SS, for a route that is
+# about 4 um longer than the distance
+FIX_MARGIN_PS = 10.0
 SLACK_PERCENTILE = 5.0
-DISTANCE_STEP = 10.0
 DISTANCE_CAP = 40.0
 
-
-def fix_cost(distance):
-    return (FIX_GATE_PS + 2 * FIX_DRIVE_KOHM * WIRE_FF_PER_UM * distance
-            + WIRE_KOHM_PER_UM * WIRE_FF_PER_UM * distance ** 2)
+# Kinds that go on a setup path in a fix; the hold cell goes only where there is slack to spend
+SETUP_KINDS_EXCLUDED = {"hold", "flop_a", "flop_b"}
 
 
-def unit_distances(slack_path, label):
+def read_costs(path):
+    """Cost of a fix at each distance, the slowest kind's"""
+    costs = {}
+    for line in open(path):
+        if line.startswith("#"):
+            continue
+        kind, distance, cost = line.split()
+        if kind in SETUP_KINDS_EXCLUDED:
+            continue
+        costs[float(distance)] = max(costs.get(float(distance), 0.0), float(cost))
+    if not costs:
+        sys.exit(f"spare plan: FAIL, no fix cost in {path}")
+    return costs
+
+
+def unit_distances(slack_path, label, costs):
     """Largest distance for each unit whose fix still meets its low-percentile setup slack"""
     slacks = {unit: [] for unit, _pattern in UNITS}
     for line in open(slack_path):
@@ -67,35 +77,50 @@ def unit_distances(slack_path, label):
         unit = label.get(instance.replace("\\", ""))
         if unit is not None:
             slacks[unit].append(float(slack))
+    steps = sorted(distance for distance in costs if 0 < distance <= DISTANCE_CAP)
     table = []
     for unit, values in slacks.items():
         if not values:
             table.append({"unit": unit, "endpoints": 0, "distance_um": DISTANCE_CAP})
             continue
         low = float(numpy.percentile(values, SLACK_PERCENTILE))
-        distance = DISTANCE_CAP
-        while distance > DISTANCE_STEP and fix_cost(distance) > low - FIX_MARGIN_PS:
-            distance -= DISTANCE_STEP
+        fitting = [distance for distance in steps if costs[distance] <= low - FIX_MARGIN_PS]
+        if not fitting:
+            sys.exit(f"spare plan: FAIL, no fix fits in {unit}, whose {SLACK_PERCENTILE:g}% slack is {low:.1f} ps")
+        distance = max(fitting)
         table.append({"unit": unit, "endpoints": len(values), "worst_ps": round(min(values), 1),
-                      "low_ps": round(low, 1), "cost_ps": round(fix_cost(distance), 1), "distance_um": distance})
+                      "low_ps": round(low, 1), "cost_ps": costs[distance], "distance_um": distance})
     return table
 
 
 # Group outline after legalisation, allowed for around each centre (um)
 GROUP_REACH = 5.0
 
-# Centres go where a window of 5 x 5 bins of 1.08 um is at most half filled, off the macros
+# Centres go where a window of 5 x 5 bins of 1.08 um is at most 55% filled, off the macros
 SEARCH_STEP = 1.08
 ROOM_WINDOW = 5
-ROOM_FILL = 0.5
+ROOM_FILL = 0.55
 MACRO_KEEPOUT = 1.08
 
 
 def tie_assignment():
-    """Input pins of a group, split between the two low ties in kind order"""
+    """Input pins of a group, split between the two low ties
+
+    A flop's D and SI pins are bars on one M2 track, so D goes to the first tie and the scan and
+    clock pins to the second, which keeps both nets off M4 there. The other inputs fill the
+    first tie up to half, in kind order, and the rest go to the second."""
     pins = [(kind, pin) for kind, _master, inputs, _output in KINDS for pin in inputs]
-    half = (len(pins) + 1) // 2
-    return {"tie_low_a": pins[:half], "tie_low_b": pins[half:]}
+    flop_data = [(kind, pin) for kind, pin in pins if kind.startswith("flop_") and pin == "D"]
+    flop_other = [(kind, pin) for kind, pin in pins if kind.startswith("flop_") and pin != "D"]
+    logic = [(kind, pin) for kind, pin in pins if not kind.startswith("flop_")]
+    first = len(pins) // 2 - len(flop_data)
+    return {"tie_low_a": logic[:first] + flop_data, "tie_low_b": logic[first:] + flop_other}
+
+
+def kinds_tcl():
+    """The kinds that a fix puts on a path, as a Tcl list for the cost script"""
+    return " ".join(f"{{{kind} {master} {{{' '.join(inputs)}}} {output}}}"
+                    for kind, master, inputs, output in KINDS if kind not in SETUP_KINDS_EXCLUDED)
 
 
 def function_cells(cells, label, sizes):
@@ -172,10 +197,14 @@ def uncovered(points, limits, centres):
 
 
 def main():
+    if sys.argv[1:] == ["--kinds-tcl"]:
+        print(kinds_tcl())
+        return
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--slack", required=True, help="setup slack at each register input, SS")
+    parser.add_argument("--cost", required=True, help="cost of a fix by kind and distance, SS")
     parser.add_argument("--groups", type=int, required=True, help="groups shared out by cell count")
     parser.add_argument("--run", required=True)
     parser.add_argument("--json", required=True)
@@ -191,7 +220,7 @@ def main():
     print(f"spare plan: {len(names)} cells of the function in {args.def_path}")
 
     # Derive each unit's distance from its setup slack
-    derivation = unit_distances(args.slack, label)
+    derivation = unit_distances(args.slack, label, read_costs(args.cost))
     distances = {row["unit"]: row["distance_um"] for row in derivation}
     for row in derivation:
         print(f"spare plan: {row['unit']}: {row['endpoints']} register inputs, "
@@ -223,6 +252,8 @@ def main():
         far = points[left]
         reach = limits[left]
         gained = [int(numpy.sum(numpy.abs(far - candidate).sum(axis=1) <= reach)) for candidate in candidates]
+        if max(gained) == 0:
+            sys.exit(f"spare plan: FAIL, {len(far)} cells have no place with room within their distance")
         best = candidates[int(numpy.argmax(gained))]
         nearest = numpy.argmin(numpy.abs(points - best).sum(axis=1))
         groups.append({"unit": str(units[nearest]), "x": float(best[0]), "y": float(best[1]), "reason": "reach"})

@@ -40,6 +40,29 @@ set_propagated_clock [all_clocks]
 write_sdc -no_timestamp $::env(LEQ_VIEWS)/${name}_$::env(LEQ_MODE).sdc
 puts "views: wrote the $::env(LEQ_MODE) constraints"
 
+# Add the spare cells and tie nets that the database keeps dont_touch to the constraints by name
+# The written constraints leave the mark out, and the chip's tools must not remove, resize or
+# buffer them. Other marks in the database stay the block's own.
+set kept_cells {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst isDoNotTouch] && [string match spare_g* [$inst getName]]} {
+        lappend kept_cells [$inst getName]
+    }
+}
+set kept_nets {}
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net isDoNotTouch] && [string match spare_g* [$net getName]]} {
+        lappend kept_nets [$net getName]
+    }
+}
+if {[llength $kept_cells] || [llength $kept_nets]} {
+    set file [open $::env(LEQ_VIEWS)/${name}_$::env(LEQ_MODE).sdc a]
+    puts $file "set_dont_touch \[get_cells {[lsort $kept_cells]}\]"
+    puts $file "set_dont_touch \[get_nets {[lsort $kept_nets]}\]"
+    close $file
+    puts "views: [llength $kept_cells] cells and [llength $kept_nets] nets kept dont_touch in the $::env(LEQ_MODE) constraints"
+}
+
 # Write the abstract and the netlist once
 # Every layer that the block uses is obstructed whole, so that the chip routes nothing through
 # the block's gaps and a later change inside it keeps the abstract.

@@ -35,6 +35,17 @@ def read_scan_flops(netlist):
     return [plain(name) for master, name in pattern.findall(open(netlist).read())]
 
 
+def read_spare_flops(netlist):
+    """Spare flops whose clock, scan enable and scan input are on their own group's low tie"""
+    pattern = re.compile(r"^\s*SDF\w+_ASAP7_75t_\w+\s+(spare_g\d+)_(\w+)\s*\(([^;]*)\);", re.M)
+    spares = set()
+    for group, kind, pins in pattern.findall(open(netlist).read()):
+        nets = dict(re.findall(r"\.(\w+)\(\s*([^)\s]*)\s*\)", pins))
+        if all(re.fullmatch(rf"{group}_low_[ab]", nets.get(pin, "")) for pin in ("CLK", "SE", "SI")):
+            spares.add(f"{group}_{kind}")
+    return spares
+
+
 def read_chains(path):
     chains = {}
     clocks = {}
@@ -185,6 +196,12 @@ def main():
     # Read the netlist's scan flops and the chain order
     start = time.time()
     flops = read_scan_flops(args.netlist)
+
+    # Leave out the spare flops, which stay out of every chain with their pins held low
+    spares = read_spare_flops(args.netlist)
+    if spares:
+        flops = [name for name in flops if name not in spares]
+        log(f"{len(spares)} spare flops left out, each with CLK, SE and SI on its group's low tie")
     index_of = {name: index for index, name in enumerate(flops)}
     chains, clocks = read_chains(args.chains)
     log(f"{len(flops)} scan flops in {args.netlist}, {sum(map(len, chains.values()))} in {len(chains)} chains of {args.chains}")

@@ -328,12 +328,14 @@ def check(args, report):
     limits = numpy.array([plan["distances_um"].get(unit, smallest) for unit in units])
     reach = numpy.full(len(names), numpy.inf)
     nearest = numpy.full(len(names), -1)
+    within = numpy.zeros(len(names), int)
     for index, group in enumerate(complete):
         centres = numpy.array([cell_centre(masters, *components[name]) for name in placed_members[group]])
         distance = numpy.abs(points[:, None, :] - centres[None, :, :]).sum(axis=2).max(axis=1)
         closer = distance < reach
         reach[closer] = distance[closer]
         nearest[closer] = index
+        within += distance <= limits
     say(f"{len(names)} function cells, reach measured to {len(complete)} complete groups")
 
     report.append("Reach to the nearest complete group (um)")
@@ -346,10 +348,15 @@ def check(args, report):
             continue
         worst = chosen[numpy.argmax(reach[chosen])]
         over = int(numpy.sum(reach[chosen] > limits[chosen]))
-        rows.append([unit, len(chosen), f"{limits[worst]:.1f}", f"{reach[worst]:.2f}", names[worst], over])
+        fewest = int(within[chosen].min())
+        median = float(numpy.median(within[chosen]))
+        rows.append([unit, len(chosen), f"{limits[worst]:.1f}", f"{reach[worst]:.2f}", names[worst], over,
+                     fewest, f"{median:g}"])
         say(f"reach {unit}: {len(chosen)} cells, largest {reach[worst]:.2f} um at {names[worst]}, "
-            f"limit {limits[worst]:.1f} um, {over} over")
-    report += table(["unit", "cells", "limit", "largest", "at cell", "over"], rows) + [""]
+            f"limit {limits[worst]:.1f} um, {over} over; complete groups within the limit: "
+            f"fewest {fewest}, median {median:g}")
+    report += table(["unit", "cells", "limit", "largest", "at cell", "over", "fewest groups", "median groups"],
+                    rows) + [""]
     for index in numpy.flatnonzero(reach > limits):
         where = complete[nearest[index]] if nearest[index] >= 0 else "no complete group"
         misses.append(f"MISS reach {units[index]}: {names[index]} is {reach[index]:.2f} um from the nearest "

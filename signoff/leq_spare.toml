@@ -15,13 +15,15 @@ gds = "build/flow/results/asap7/leq/r13/6_final.gds"
 
 # Everything that a spare insertion must not change stays as the release 1.1 layout has it
 # The pool adds cells and tie nets, so the netlist, the logic and the base layers change by
-# design. Wires on every layer may move where the router makes room for the tie nets. No cell
+# design. The tie nets stay on M2 to M4, and the neighbours that the router moves to make room
+# for them stay under M6, so the wires from M6 up, the supply grid's included, are held. No cell
 # of release 1.1 is moved, resized or removed.
 # The clock tree comparison counts every added flop as a change to the tree. The spare flops'
 # clock pins are on their groups' low ties and on no clock net, so they are the only exception.
 [frozen]
 start = "build/flow/results/asap7/leq/r11/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+layers = ["M6", "V6", "M7", "V7", "M8", "V8", "M9"]
 except = ["spare_g*_flop_a", "spare_g*_flop_b"]
 reason = "the pool is placed in free sites around every release 1.1 cell, which stays where it is; the spare flops are added with their clock pins tied low, on no clock tree"
 
@@ -155,12 +157,12 @@ sources.VSS = [
 macro_mw.fakeregfile_128x64 = 0.5
 
 # Size of the pool, from the plan before the first insertion (Plan of the latency equalizer, section Release 1.3)
-# 36 groups of 14 spare cells and 3 tie cells. Nets: the 72 tie nets and up to 10 neighbours a
+# 38 groups of 16 spare cells and 3 tie cells. Nets: the 76 tie nets and up to 10 neighbours a
 # group that the router may move to make room, five times release 1.1's rate.
 [[goal]]
 figure = "cells_added"
-max = 612
+max = 722
 
 [[goal]]
 figure = "nets_rerouted"
-max = 432
+max = 456

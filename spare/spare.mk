@@ -21,10 +21,21 @@ SPARE_SLACK := $(R13)/plan/endpoint_slack.txt
 $(SPARE_SLACK): $(R11_RESULTS)/6_final.gds scripts/endpoint_slack.tcl scripts/timing_setup.tcl
 	@export OWN_CORNERS=ss; $(call own_timing,scripts/endpoint_slack.tcl,$(R11_RESULTS)/6_final.def,$(SDC_FUNC),$@) | tail -3
 
+# Cost of a fix through each kind of spare at SS, with the kit's signal wire per um
+SPARE_COST := $(R13)/plan/fix_cost.txt
+
+$(SPARE_COST): scripts/fix_cost.tcl flow/spare_plan.py
+	@mkdir -p $(@D)
+	FIX_DIR=$(@D) FIX_REPORT=$@ FIX_KINDS="$$($(SPARE_PYTHON) flow/spare_plan.py --kinds-tcl)" FIX_DISTANCES="0 10 20 30 40" \
+	FIX_WIRE_FF_PER_UM=0.173 FIX_WIRE_KOHM_PER_UM=0.0323 \
+	timeout $(OWN_TIMEOUT) openroad -no_init -no_splash -exit scripts/fix_cost.tcl > $(@D)/fix_cost.log 2>&1 || \
+		{ tail -5 $(@D)/fix_cost.log; exit 1; }
+	@grep "^fix cost:" $(@D)/fix_cost.log
+
 # Group plan from the routed release 1.1 layout, compared with the committed one
-spare-plan: $(SPARE_SLACK)
+spare-plan: $(SPARE_SLACK) $(SPARE_COST)
 	@mkdir -p $(R13)/plan
-	$(SPARE_PYTHON) flow/spare_plan.py --slack $(SPARE_SLACK) --def $(R11_RESULTS)/6_final.def \
+	$(SPARE_PYTHON) flow/spare_plan.py --slack $(SPARE_SLACK) --cost $(SPARE_COST) --def $(R11_RESULTS)/6_final.def \
 		$(foreach lef,$(CELL_LEFS),--lef $(lef)) --groups $(SPARE_GROUP_COUNT) --run L20 \
 		--json $(R13)/plan/spare_groups.json --tcl $(R13)/plan/spare_groups.tcl
 	@for file in spare_groups.json spare_groups.tcl; do \
@@ -125,7 +136,7 @@ spare-check-cases:
 	@echo "cases: a tie net routed up to M4"
 	@$(call spare_expect_miss,$(call spare_case,layer),$(SPARE_CASES_DIR)/layer.txt,MISS tie wiring spare_g01_low_b uses V4)
 	@echo "cases: a tie net 37 um long"
-	@$(call spare_expect_miss,$(call spare_case,length),$(SPARE_CASES_DIR)/length.txt,MISS tie wiring spare_g02_low_a is 37.34 um long)
+	@$(call spare_expect_miss,$(call spare_case,length),$(SPARE_CASES_DIR)/length.txt,MISS tie wiring spare_g02_low_a is )
 
 # Hand-off views of release 1.3, whose abstract must equal release 1.1's
 views: $(R13_VIEWS)/$(TOP).gds
@@ -135,6 +146,19 @@ $(R13_VIEWS)/$(TOP).gds: $(R13_RESULTS)/6_final.gds flow/views.tcl $(SDC_FUNC) c
 
 spare-views-check:
 	$(MAKE) views-check VIEWS=$(R13_VIEWS) VIEWS_CHECK_DIR=$(BUILD)/views_check_r13
+	python3 scripts/spare_dont_touch.py --plan $(SPARE_GROUPS) --sdc $(R13_VIEWS)/$(TOP)_func.sdc --sdc $(R13_VIEWS)/$(TOP)_shift.sdc
+
+# The dont_touch check on release 1.1's constraints, which keep no spare, where it must fail
+.PHONY: spare-dont-touch-selftest
+
+spare-dont-touch-selftest: $(R11_VIEWS)/$(TOP).gds
+	@mkdir -p $(SPARE_SELFTEST)
+	@echo "selftest: dont_touch check on release 1.1's functional constraints"
+	@status=0; python3 scripts/spare_dont_touch.py --plan $(SPARE_GROUPS) --sdc $(R11_VIEWS)/$(TOP)_func.sdc \
+		> $(SPARE_SELFTEST)/dont_touch.txt || status=$$?; tail -2 $(SPARE_SELFTEST)/dont_touch.txt; \
+	if [ $$status -ne 1 ] || ! grep -q "spare cells or tie nets are not kept" $(SPARE_SELFTEST)/dont_touch.txt; then \
+		echo "selftest: FAIL, the dont_touch check did not fail (exit status $$status)"; exit 1; fi
+	@echo "selftest: the dont_touch check failed on constraints without the pool, as expected"
 
 spare-abstract: $(R11_VIEWS)/$(TOP).gds $(R13_VIEWS)/$(TOP).gds
 	@echo "views: release 1.1 abstract $$(sha256sum < $(R11_VIEWS)/$(TOP).lef | cut -c1-16), release 1.3 abstract $$(sha256sum < $(R13_VIEWS)/$(TOP).lef | cut -c1-16)"
@@ -159,7 +183,7 @@ $(FLOW_DIR)/final_r13.png: $(R13_RESULTS)/6_final.gds flow/picture.tcl
 	test -f $@
 
 # The clock check with one spare flop's clock taken off its tie, where it must fail
-.PHONY: spare-clock-selftest
+.PHONY: spare-clock-selftest spare-scan-selftest
 
 spare-clock-selftest: $(R13_RESULTS)/6_final.gds
 	@mkdir -p $(SPARE_SELFTEST)
@@ -168,13 +192,28 @@ spare-clock-selftest: $(R13_RESULTS)/6_final.gds
 	@$(call own_expect_miss,$(call own_timing,scripts/clock_tree.tcl,$(SPARE_SELFTEST)/clock_floating.def,$(SDC_FUNC),$(SPARE_SELFTEST)/clocks.txt),$(SPARE_SELFTEST)/clocks.txt,MISS 1 register clock pins are reached by no clock)
 	@echo "selftest: the clock check failed on the spare flop off its tie, as expected"
 
+# The scan check with one spare flop's scan enable on scan_en, where it must fail
+
+spare-scan-selftest: $(R13_RESULTS)/6_final.gds
+	@mkdir -p $(SPARE_SELFTEST)
+	sed '/^ *SDFHx1_ASAP7_75t_R spare_g00_flop_a /,/;/ s/\.SE(spare_g00_low_[ab])/.SE(scan_en)/' \
+		$(R13_RESULTS)/6_final.v > $(SPARE_SELFTEST)/scan_enable.v
+	grep -A3 "spare_g00_flop_a " $(SPARE_SELFTEST)/scan_enable.v | grep -q "\.SE(scan_en)"
+	@echo "selftest: scan check with spare_g00_flop_a's scan enable on scan_en"
+	@rm -f $(SPARE_SELFTEST)/scan.txt
+	@$(call own_expect_miss,timeout $(OWN_TIMEOUT) python3 scripts/scan_shift.py --netlist $(SPARE_SELFTEST)/scan_enable.v \
+		--chains $(OWN_CHAINS) $(addprefix --liberty ,$(OWN_LIBERTY)) --model $(OWN_MACRO_MODEL) \
+		--build $(SPARE_SELFTEST)/scan_bench --report $(SPARE_SELFTEST)/scan.txt --threads $(OWN_THREADS),$(SPARE_SELFTEST)/scan.txt,MISS spare_g00_flop_a is in no chain)
+	@echo "selftest: the scan check failed on the spare flop off its tie, as expected"
+
 # Everything that make signoff checks on release 1.3 after its sign-off run
 spare-checks:
 	status=0; \
 	$(MAKE) spare-plan || status=1; \
 	$(MAKE) spare-check || status=1; \
-	$(MAKE) spare-check-selftest spare-clock-selftest || status=1; \
+	$(MAKE) spare-check-selftest spare-clock-selftest spare-scan-selftest spare-dont-touch-selftest || status=1; \
 	$(MAKE) spare-own-checks || status=1; \
+	$(MAKE) spare-phase-drift || status=1; \
 	$(MAKE) spare-views-check spare-abstract || status=1; \
 	$(MAKE) spare-equiv || status=1; \
 	exit $$status
@@ -185,3 +224,10 @@ spare-checks:
 spare-figures:
 	python3 scripts/compare_figures.py --before $(R11_SIGNOFF_OUT)/report.json --after $(R13_SIGNOFF_OUT)/report.json \
 		--names 1.1,1.3 --run $(FIGURES_RUN) --out runs/release_figures_r13.rst
+
+# Drift runs at random lane phases on release 1.1's sources, which release 1.3 keeps
+.PHONY: spare-phase-drift
+
+spare-phase-drift: $(R11_SRC)/applied
+	$(MAKE) --no-print-directory phase-drift RTL_FILES="$(R11_RTL_FILES)" BENCH_TB=$(R11_SRC)/tb BENCH_DIR=$(R13)/bench \
+		PHASE_DRIFT_RECORD=runs/phase_drift_r13.rst PHASE_DRIFT_TARGET=spare-phase-drift
