@@ -10,6 +10,12 @@ project's own work, rows C1 to C7 from a review of the layout of run L13
 and its records, rows F1 to F3 from a review of release 1.0, rows G1 to G3
 from a review of release 1.1, rows D1 to D8 from a review of the depth-4
 part's plan before its first layout, and row D9 from the work on that part.
+Row H1 comes from a review of release 1.2. Rows V1 to V10 come from a review
+of the spare plan of release 1.3 by a reviewer with no part in it, who read
+the requirements, the plan and the layout of a trial insertion. Two trial
+insertions ran in the build folder while the plan was derived, so the review
+came after them and before the insertion that release 1.3 is built from.
+Rows W1 to W5 come from those trials.
 
 .. list-table::
    :header-rows: 1
@@ -494,4 +500,156 @@ part's plan before its first layout, and row D9 from the work on that part.
        only, so its verdict does not change.
      - ``make formal`` (``overflow_reset`` cover at step 106) and ``make
        formal-selftest``; no model log shows an implicitly declared wire
-
+   * - H1
+     - In the depth-4 part, the wait of dropped words saturates at 7, after
+       which drops of that lane are not counted in ``OVFL[n]``. No run
+       reached it (branch coverage 99.4%), and the interface did not say
+       when ``OVFL[n]`` can undercount.
+     - medium
+     - The interface states the lane clock rates and conditions under which
+       the count is exact and what it misses beyond them (Interface of the
+       latency equalizer, section OVFL in release 1.2). A testbench run,
+       ``drop_wait`` (``d4/tb.patch``), fills each lane's wait with
+       ``core_clk`` stopped and checks the stated count. The RTL is
+       unchanged.
+     - ``make d4-drop-wait``; ``make d4-drop-wait-selftest`` (a wait of 3
+       drops fails with ``OVFL[0] gained 3, expected 6``); sign-off coverage
+       of the part, 168 of 168 branches
+   * - V1
+     - The frozen ``clock_tree`` option failed on the trial: the sign-off
+       command counts every added flop as a change to the tree (62 spare
+       flops), so the plan's reason for keeping it did not hold.
+     - high
+     - The spare flops are the only exceptions (``spare_g*_flop_a``,
+       ``spare_g*_flop_b``), with the reason that each CLK is on its own
+       group's low tie, which the own spare check confirms.
+     - sign-off ``frozen`` on the release 1.3 layout; ``make spare-check``
+       (ties) and ``make spare-clock-selftest``
+   * - V2
+     - The own scan check counts every scan flop of the netlist and would
+       fail on 62 spare flops in no chain.
+     - high
+     - ``scripts/scan_shift.py`` leaves out a spare flop only while its CLK,
+       SE and SI are on its own group's low tie, and prints the count.
+     - ``own-scan`` on the release 1.3 netlist; ``make spare-scan-selftest``
+       (one spare flop's SE on ``scan_en`` gives ``MISS spare_g00_flop_a is
+       in no chain``)
+   * - V3
+     - The configuration still held the goals of an earlier 36-group plan
+       (612 cells, 432 nets) against the plan's 527 and 372. On the trial the
+       command counted 496 cells added (the 31 high ties, which have no
+       connection, are not counted) and 91 nets rerouted.
+     - medium
+     - The goals follow the plan's rule for the final plan: the pool with its
+       ties (722) and the tie nets with 10 neighbours a group (456).
+     - sign-off goals ``cells_added`` and ``nets_rerouted`` on release 1.3
+   * - V4
+     - The reach's cost model took 31 ps for the spare at a light load and a
+       linear drive. Timed from the Liberty tables at SS, AND5x1 alone takes
+       75 ps, and a fix at 30 um costs 144 to 158 ps rather than 104, so the
+       register block's 30 um did not meet the plan's own rule.
+     - high
+     - ``scripts/fix_cost.tcl`` times the fix's chain for every kind at SS,
+       and the plan takes the slowest kind (AND5x1) for every unit, with a
+       margin of 10 ps: 20 um in the register block, 30 um in the intake and
+       slot state, 40 um elsewhere. The pool grew to 38 groups.
+     - ``make spare-plan`` (derives the plan again and compares it with the
+       committed one); ``make spare-check`` (reach per unit)
+   * - V5
+     - One group cannot hold a larger fix: a new register at a free address
+       takes about 20 cells, a 16-bit read word 8 groups. The pool lacked a
+       hold cell, a strong driver, a third inverter for the flops' QN, and
+       any OR.
+     - medium
+     - Every group has an HB1xp67 hold cell, a BUFx4 in place of the BUFx2 and
+       three inverters. An OR2 is an AO21 with one input on the high tie, an
+       OR3 a NOR3 and an inverter. No clock gate is kept: an enable is a hold
+       loop through the AO22. The spare check reports how many complete
+       groups lie within reach of each cell, which bounds the largest fix at
+       a place. A fix wider than those groups must take cells from further
+       groups and be timed for it.
+     - Plan of the latency equalizer, section Release 1.3; ``make
+       spare-check`` (fewest and median groups within reach per unit)
+   * - V6
+     - The north edge's result flops (``res_hit``) had one complete group
+       within 40 um on the trial, so a pipeline bit on the result bus could
+       not be fixed from spares nearby.
+     - medium
+     - The final plan adds groups for reach in the release unit (three by
+       share, three for reach). Each ``res_hit`` flop now has a group within
+       10.7 to 27.9 um and one to four within 40 um.
+     - ``make spare-check``; the spare list
+   * - V7
+     - The database's ``dont_touch`` did not reach the hand-off: the written
+       constraints, the DEF and the netlist carry no such mark, and the
+       integration notes did not mention the pool.
+     - high
+     - The views step appends ``set_dont_touch`` on every spare cell and tie
+       net by name to both written constraint files, and the integration
+       notes have a section on the pool.
+     - ``make spare-views-check`` (722 of 722 cells and 76 of 76 nets kept
+       in each file); ``make spare-dont-touch-selftest`` (release 1.1's
+       constraints fail)
+   * - V8
+     - Tie nets jump to M4 in about half the groups, and the tie check was
+       widened from M3 to M4 to pass. The jumps lie over the spare flops,
+       whose D and SI bars share one M2 track.
+     - low
+     - A flop's D goes to the first tie and its SI, SE and CLK to the
+       second. The router still jumps to M4 for under 1 um in 41 of 76 tie
+       nets, so M4 stays the highest tie layer. Every spare input is reached
+       by its own via, so a cut stays metal-only.
+     - ``make spare-check`` (highest tie layer M4) and its layer case, which
+       fails a tie net on M5
+   * - V9
+     - Joining a spare flop's clock was priced at one sink of 0.6 fF. The
+       stub to a leaf adds about 0.17 fF an um, enough to move a leaf's
+       arrival by a few ps, and the block's hold margin at FF is small.
+     - low
+     - The integration notes give the stub's load, ask for hold at FF to be
+       timed against the flops beside it, and every group has a hold cell.
+     - Integration notes, section Spare cells (release 1.3)
+   * - V10
+     - The frozen table held no layer, although the neighbours that the
+       router moved reached at most M5.
+     - low
+     - ``layers`` holds M6 to M9 and their vias.
+     - sign-off ``frozen`` on release 1.3
+   * - W1
+     - The tie nets took the names of their tie cells, and the netlist
+       reader refused the final netlist (a signal and a cell of one name), so
+       every check of the first trial that reads the netlist stopped.
+     - high
+     - The tie nets are ``spare_gNN_low_a`` and ``spare_gNN_low_b``.
+     - sign-off ``equiv``, ``gatesim`` and ``power`` on release 1.3; the
+       spare check's synthetic cases use the same names
+   * - W2
+     - Groups placed at the nearest cell of their unit were legalised up to
+       6.5 um from their centres in dense rows.
+     - medium
+     - Group centres go to places with room (a 5.4 um square at most 55%
+       filled, clear of the macros), and the plan allows 5 um of spread. The
+       farthest spare cell is now 3.56 um from its centre.
+     - the stage's log (``farthest spare cell``); ``make spare-check``
+   * - W3
+     - Taken at the 1st percentile of each unit's slack with a 20 ps margin,
+       the reach needed 76 groups (3.6% of the placed cells).
+     - medium
+     - The reach follows the 5th percentile with a 10 ps margin, and the
+       plan states what a fix on a tighter path needs.
+     - Plan of the latency equalizer, section Release 1.3
+   * - W4
+     - Holding the incremental route to M2 and M3 made every wire above M3 a
+       violation (91,631), so the tie nets cannot be kept off M4 that way.
+     - low
+     - The route keeps its layers, and the tie check allows M4 (V8).
+     - ``make spare-layout`` (0 router violations)
+   * - W5
+     - The project's clock and path checks failed on the spare flops, whose
+       clock pins no clock reaches.
+     - medium
+     - Both leave out a spare flop only while its CLK is on its own group's
+       low tie, and print the count.
+     - ``make spare-timing``, ``own-clocks`` on release 1.3; ``make
+       spare-clock-selftest`` (one spare CLK off its tie gives ``MISS 1
+       register clock pins are reached by no clock``)

@@ -474,6 +474,103 @@ the same files and names as release 1.0's, and ``make d4-views-check`` reads
 them back against the part's plan. Its written constraints bound the Gray
 pointer bits at 350 ps, which ``make d4-depth`` checks.
 
+Spare cells (release 1.3)
+-------------------------
+
+Release 1.3 is release 1.1 with a pool of spare cells in its layout, for a
+later fix that changes metal and via masks only. Its ports, pins, outline,
+clock trees, timing budgets and function are release 1.1's, so everything
+above holds for it. The depth-4 part (release 1.2) has no spare cells, and
+releases 1.0 and 1.1 have none either.
+
+The pool
+~~~~~~~~
+
+The pool is 38 groups of 19 cells, 722 cells in all, spread over every part
+of the block that holds logic (Plan of the latency equalizer, section
+Release 1.3). Every cell of the function has a complete group within 40 um,
+30 um in the intake and slot state and 20 um in the register block, measured
+to the farthest cell of the group. Each group holds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - Count
+   * - INVx1
+     - 3
+   * - BUFx4, NAND2x1, NOR2x1, AND2x2, AO21x1, AO22x1, XOR2x2, NOR3x1,
+       AND4x1, AND5x1, HB1xp67
+     - 1 each
+   * - SDFHx1 (the block's register cell)
+     - 2
+   * - TIELOx1, each holding half the group's inputs low
+     - 2
+   * - TIEHIx1, output open, for a fix that needs a constant 1
+     - 1
+
+Every spare input is on one of its group's two low tie nets, every spare
+output is open, and a spare flop's CLK, SE, SI and D are all held low, so
+no spare flop is on a clock tree or in a scan chain. The run record Spare
+cell list gives each group's place, unit and cells, and
+``runs/spare_list.csv`` gives every spare cell's place.
+
+Finding the spares
+~~~~~~~~~~~~~~~~~~
+
+Every cell of the pool is named ``spare_gNN_KIND`` (group ``NN`` from 00 to
+37), and the tie nets ``spare_gNN_low_a`` and ``spare_gNN_low_b``, so
+``get_cells spare_g*`` finds the pool and ``get_cells spare_g07_*`` one
+group. The block's database marks every spare cell and tie net
+``dont_touch``, and both written constraint files of the views end with
+``set_dont_touch`` on all of them by name, so that a chip flow that reads
+the block's netlist with its constraints keeps them.
+
+Using a spare
+~~~~~~~~~~~~~
+
+A metal-only change may touch the routing layers M1 to M7 and their vias.
+It may not move, add, remove or swap a cell, and it leaves the cells'
+contacts and every base layer, the M8 and M9 supply grid, the pins and the
+outline as they are, so that the abstract stays release 1.3's. To use a
+spare:
+
+#. Pick a group within reach of the change, and time the change at SS and
+   FF with the wires that it adds before you commit it. An AND5 at 40 um
+   from the cut costs about 189 ps at SS (129 ps at 20 um, 95 ps for an
+   AO21), which the 5% tightest paths of the slot state and the register
+   block cannot take.
+#. Cut each spare input that the change uses off its tie net, and join it to
+   the function's net. Leave the unused inputs of a used spare on the low
+   tie, or move them to the group's high tie where the function needs a 1.
+   The tie nets lie on M2 and M3, with jumps of under 1 um on M4 in about
+   half of them.
+#. Join the spare's output to its loads. A spare flop's CLK goes to the
+   nearest leaf net of the clock that it needs (``core_clk``, ``cfg_clk``
+   or the lane's clock). Its stub adds about 0.17 fF an um to that leaf,
+   so a long stub delays every flop on the leaf. Time hold at FF against
+   the flops beside it, and use the group's ``hold`` cell where it misses.
+   A spare flop with a reset takes it as a term ahead of D, as the RTL
+   does, through the group's ``and2`` or ``nor2``, and its Q through an
+   inverter, since SDFHx1 has QN only.
+#. Run the equivalence check of the changed netlist against the changed RTL,
+   and the sign-off of the changed layout against release 1.3's as its
+   frozen start, with ``base_layers`` kept.
+
+A spare flop that joins the function is not scanned unless the change also
+joins it to a chain by metal (SE to ``scan_en``, SI to a neighbour's
+output), with the chain's order written down again.
+
+Views
+~~~~~
+
+``make views`` writes release 1.3's views into ``build/flow/views_r13``, with
+the same files and names as release 1.0's, and ``make spare-views-check``
+reads them back and checks that both constraint files keep the whole pool.
+Release 1.3 changes no port, pin, outline, obstruction or clock tree, so its
+abstract is release 1.1's byte for byte (``make spare-abstract``), and your
+chip swaps it in without a new floorplan. The netlist holds the pool.
+
 What was not analyzed
 ---------------------
 

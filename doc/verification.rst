@@ -1007,13 +1007,16 @@ Depth-4 part
 Release 1.2 is a part built from the release 1.1 sources with lane buffers of
 four entries (Plan of the latency equalizer, section Depth-4 part). ``make
 d4-sources`` applies ``eco/rtl.patch``, ``eco/model.patch``,
-``eco/tb.patch``, ``d4/depth.patch`` and ``d4/overflow.patch``, in that
-order, to a copy under ``build/d4/src/``. ``d4/depth.patch`` sets the top's
+``eco/tb.patch``, ``d4/depth.patch``, ``d4/overflow.patch`` and
+``d4/tb.patch``, in that order, to a copy under ``build/d4/src/``. ``d4/depth.patch`` sets the top's
 EB_DEPTH default to 4, so the testbench, Verilator and the sign-off command
 all elaborate the part at depth 4 with no ``defparam``. ``d4/overflow.patch``
 changes how the lane buffer passes its drops to the overflow toggle. The
-testbench is the patched testbench of release 1.1, and ``d4/design.json``
-lists the same twelve runs.
+testbench is the patched testbench of release 1.1 with one run more,
+``drop_wait`` (``d4/tb.patch``). ``d4/design.json`` lists the same twelve runs
+as release 1.1's, the most that a design file holds, so the part's sign-off
+configuration lists ``drop_wait`` as a bench of its own, which the sign-off
+command's coverage and mutant checks run and its bench check does not.
 
 Overflow count at depth 4
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1078,8 +1081,14 @@ D4-L2. The bars are those of release 1.0.
 
 The branch not taken in run L20 is the saturation of the lane buffer's
 drop count at 7 (line 121 of ``rtl/leq_elastic_buffer.sv`` in the patched
-copy). No run reaches it, because it needs a lane clock several times faster
-than the specification's.
+copy). None of the twelve runs reaches it. While ``core_clk`` runs and the
+lane clock is slower than 469 ps, at most 2 drops wait, so only a stopped
+``core_clk`` fills the wait. The ``drop_wait`` run does that on every lane,
+with bursts of 12 to 41 drops, and checks ``OVFL[n]`` against the count that
+Interface of the latency equalizer, section OVFL in release 1.2, states. With
+it, the part's branches are covered 168 of 168 (sign-off's coverage check).
+``make d4-drop-wait-selftest`` runs it on a wait of 3 drops, where it fails
+on its first case (``OVFL[0] gained 3, expected 6``).
 
 The survivors in run L20 are these.
 
@@ -1122,8 +1131,8 @@ covers read the real signals. CI runs both in ``make d4-ci``. Left unreset
 on its own, ``drops_pending`` was proved equal too (PDR, 128 s), and so was
 ``overflow_flipped`` with one added assertion; both together are not.
 
-``make d4-bench`` runs the twelve runs in the simulator with the macro read
-check on, and all of them passed on 2026-12-26 (run record ERRORS at
+``make d4-bench`` runs the twelve runs and ``drop_wait`` in the simulator,
+the twelve with the macro read check on, and all of them passed on 2026-12-26 (run record ERRORS at
 saturation, around counter edges and at a clear). The ``workload`` run gives
 1,066.7 M keys/s on the part, as on release 1.1.
 
@@ -1327,8 +1336,9 @@ What is not checked
   Two structural facts (``write_valid`` feeds only the bank, and the release
   uses a row only under ``filled``) were read from the RTL and not proved.
 * In the depth-4 part, the saturation of the lane buffer's drop count, which
-  no run reaches and whose reach under the proof's clocks stayed undecided
-  (a cover and a PDR bound each ran out at 600 s). The part's overflow proof
+  only the ``drop_wait`` run reaches, with ``core_clk`` stopped, and whose
+  reach under the proof's clocks stayed undecided (a cover and a PDR bound
+  each ran out at 600 s). The part's overflow proof
   covers one lane receiver, at depth 4, with ``scan_en`` at 0, and leaves
   the lane word itself out of the miter (it was undecided after 900 s); the
   toggle and the wait count lie outside that word's input cone.
