@@ -41,3 +41,17 @@ leq_eco,setup_slack_ns,0.062959
 leq_eco,synth_cells,27175
 leq_eco,timed_endpoints,43626
 leq_eco,wire_length_um,285464
+leq_spare,bench_mkeys_per_s,1066.67
+leq_spare,cell_area_um2,6151.7
+leq_spare,core_area_um2,21504
+leq_spare,die_area_um2,22824.4
+leq_spare,excepted_endpoints,1900
+leq_spare,exceptions,18
+leq_spare,hold_slack_ns,0.002775
+leq_spare,max_delays_ns,1.5
+leq_spare,period_ns,0.9375
+leq_spare,power_mw,108.778
+leq_spare,setup_slack_ns,0.062959
+leq_spare,synth_cells,27175
+leq_spare,timed_endpoints,43626
+leq_spare,wire_length_um,285972
