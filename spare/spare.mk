@@ -206,6 +206,32 @@ spare-scan-selftest: $(R13_RESULTS)/6_final.gds
 		--build $(SPARE_SELFTEST)/scan_bench --report $(SPARE_SELFTEST)/scan.txt --threads $(OWN_THREADS),$(SPARE_SELFTEST)/scan.txt,MISS spare_g00_flop_a is in no chain)
 	@echo "selftest: the scan check failed on the spare flop off its tie, as expected"
 
+# Every slack of release 1.3 within 2 ps of release 1.1's and every other figure within 2%, but
+# those that the pool moves by design
+SPARE_MOVED := cells_added,nets_rerouted,placed_cells,cell_area_um2,utilisation_pct,power_mw,leakage_power_mw
+
+.PHONY: spare-compare spare-compare-selftest
+
+spare-compare:
+	python3 scripts/release_compare.py --before $(R11_SIGNOFF_OUT)/report.json --after $(R13_SIGNOFF_OUT)/report.json \
+		--moved $(SPARE_MOVED) > $(R13)/compare.txt; status=$$?; grep -v "+0.00\|-0.00" $(R13)/compare.txt; exit $$status
+
+# The comparison with release 1.3's SS setup slack made 3 ps worse, where it must fail
+spare-compare-selftest:
+	@mkdir -p $(SPARE_SELFTEST)
+	python3 -c "import json, re, sys; r = json.load(open(sys.argv[1])); \
+		item = next(i for i in r['checks']['slack']['items'] if i['name'] == 'setup/func/SS'); \
+		value = float(re.match(r'\s*(-?[\d.]+)', item['text']).group(1)); \
+		item['text'] = re.sub(r'^\s*-?[\d.]+', '%.6f' % (value - 0.003), item['text']); \
+		json.dump(r, open(sys.argv[2], 'w'))" $(R13_SIGNOFF_OUT)/report.json $(SPARE_SELFTEST)/report_slower.json
+	@echo "selftest: comparison with release 1.3's setup at SS 3 ps worse"
+	@status=0; python3 scripts/release_compare.py --before $(R11_SIGNOFF_OUT)/report.json \
+		--after $(SPARE_SELFTEST)/report_slower.json --moved $(SPARE_MOVED) > $(SPARE_SELFTEST)/compare.txt || status=$$?; \
+	grep "MISS" $(SPARE_SELFTEST)/compare.txt; \
+	if [ $$status -ne 1 ] || ! grep -q "MISS setup/func/SS: .* more than 2 ps worse" $(SPARE_SELFTEST)/compare.txt; then \
+		echo "selftest: FAIL, the comparison passed (exit status $$status)"; exit 1; fi
+	@echo "selftest: the comparison failed on the slower setup, as expected"
+
 # Everything that make signoff checks on release 1.3 after its sign-off run
 spare-checks:
 	status=0; \
@@ -216,6 +242,7 @@ spare-checks:
 	$(MAKE) spare-phase-drift || status=1; \
 	$(MAKE) spare-views-check spare-abstract || status=1; \
 	$(MAKE) spare-equiv || status=1; \
+	$(MAKE) spare-compare spare-compare-selftest || status=1; \
 	exit $$status
 
 # Sign-off figures of releases 1.1 and 1.3 side by side, from one make signoff
