@@ -1243,6 +1243,76 @@ the depth-4 part, and each ended with its one expected miss. Every miss of
 these cases is at SS, so the FF side of each limit has not been seen to fail
 (run record Gray bus check on a delayed pointer bit).
 
+Spare pool
+----------
+
+Release 1.3 adds 38 groups of spare cells to the routed release 1.1 layout
+(Plan of the latency equalizer, section Release 1.3). Its function is
+release 1.1's, so the sign-off command's design, bench, coverage and mutant
+checks run on release 1.1's sources under ``signoff/leq_spare.toml``, and
+the final netlist, pool included, is proved equal to release 1.1's RTL
+(``make spare-equiv``). The drift runs on those sources pass at five seeds
+(``make spare-phase-drift``, run record ``phase_drift_r13.rst``).
+
+The own checks of release 1.0 run on the release 1.3 layout as on the
+others (``make spare-own-checks``). The clock, path and scan checks fail a
+register that no clock reaches or that no chain holds, so each leaves out a
+spare flop only while its pins are on its own group's low tie, and prints how
+many it left out. These checks hold the pool itself:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 44 38
+
+   * - Check
+     - What it holds
+     - Bad input
+   * - ``spare-check``
+     - every cell of the function within its unit's distance of a complete
+       group, measured to the group's farthest cell; every spare input on its
+       group's low tie as the plan assigns it, no foreign pin or port on a tie
+       net, every spare output and high tie open, every tie net routed on M1
+       to M4 and at most 25 um long, and the plan's groups, cells and tie
+       nets all present with the plan's cells
+     - the groups of lane 0 removed (reach misses); one input,
+       ``spare_g00_and5/E``, taken off its tie (a floating input)
+   * - ``spare-check-cases``
+     - the same check on a small written layout that passes, in CI, where no
+       routed layout is built
+     - the two bad inputs above, a spare output on a function net, a
+       function pin on a tie net, a wrong cell, a tie net on M5, a tie net
+       36 um long
+   * - ``own-clocks``, ``paths``
+     - as for the other releases, with the spare flops left out
+     - one spare flop's CLK off its tie (``make spare-clock-selftest``)
+   * - ``own-scan``
+     - the shift through every chain, with the spare flops left out
+     - one spare flop's SE on ``scan_en`` (``make spare-scan-selftest``)
+   * - ``spare-views-check``
+     - the views read back, and every spare cell and tie net kept
+       ``dont_touch`` in both written constraint files
+     - release 1.1's constraints, which keep none
+       (``make spare-dont-touch-selftest``)
+   * - ``spare-abstract``
+     - release 1.3's abstract equal to release 1.1's byte for byte
+     - a copy of the abstract with one pin shape moved by 0.144 um
+       (``make spare-abstract-selftest``)
+   * - ``spare-compare``
+     - every slack of release 1.3 within 2 ps of release 1.1's in the same
+       run, and every other figure within 2%, except those that the pool
+       moves (cells, area, utilization, power) and run times
+     - release 1.3's report with setup at SS 3 ps worse
+       (``make spare-compare-selftest``)
+   * - ``spare-plan``
+     - the committed group plan equal to the plan derived again from the
+       routed release 1.1 layout
+     - no written case; it failed as it must while the generator was
+       changed ahead of the committed plan
+
+``make signoff`` runs all of them after release 1.3's sign-off run, and CI
+runs ``spare-check-cases`` and the sign-off command's design and bench
+checks of release 1.3's configuration (``make spare-function``).
+
 Either-way windows
 ------------------
 

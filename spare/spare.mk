@@ -160,10 +160,26 @@ spare-dont-touch-selftest: $(R11_VIEWS)/$(TOP).gds
 		echo "selftest: FAIL, the dont_touch check did not fail (exit status $$status)"; exit 1; fi
 	@echo "selftest: the dont_touch check failed on constraints without the pool, as expected"
 
+spare_abstract_compare = echo "views: release 1.1 abstract $$(sha256sum < $(1) | cut -c1-16), release 1.3 abstract $$(sha256sum < $(2) | cut -c1-16)"; \
+	if cmp -s $(1) $(2); then echo "views: the release 1.3 abstract equals release 1.1's"; \
+	else echo "MISS the release 1.3 abstract differs from release 1.1's"; diff $(1) $(2) | head -20; exit 1; fi
+
 spare-abstract: $(R11_VIEWS)/$(TOP).gds $(R13_VIEWS)/$(TOP).gds
-	@echo "views: release 1.1 abstract $$(sha256sum < $(R11_VIEWS)/$(TOP).lef | cut -c1-16), release 1.3 abstract $$(sha256sum < $(R13_VIEWS)/$(TOP).lef | cut -c1-16)"
-	@if cmp -s $(R11_VIEWS)/$(TOP).lef $(R13_VIEWS)/$(TOP).lef; then echo "views: the release 1.3 abstract equals release 1.1's"; \
-	else echo "MISS the release 1.3 abstract differs from release 1.1's"; diff $(R11_VIEWS)/$(TOP).lef $(R13_VIEWS)/$(TOP).lef | head -20; exit 1; fi
+	@$(call spare_abstract_compare,$(R11_VIEWS)/$(TOP).lef,$(R13_VIEWS)/$(TOP).lef)
+
+# The comparison on an abstract with the first pin shape moved by one track, where it must fail
+.PHONY: spare-abstract-selftest
+
+spare-abstract-selftest: $(R13_VIEWS)/$(TOP).gds
+	@mkdir -p $(SPARE_SELFTEST)
+	@awk '!moved && $$1 == "RECT" { $$2 = $$2 + 0.144; $$4 = $$4 + 0.144; moved = 1 } { print }' \
+		$(R13_VIEWS)/$(TOP).lef > $(SPARE_SELFTEST)/$(TOP).lef
+	@echo "selftest: abstract comparison with one pin shape moved"
+	@status=0; ( $(call spare_abstract_compare,$(R11_VIEWS)/$(TOP).lef,$(SPARE_SELFTEST)/$(TOP).lef) ) > $(SPARE_SELFTEST)/abstract.txt || status=$$?; \
+	cat $(SPARE_SELFTEST)/abstract.txt; \
+	if [ $$status -ne 1 ] || ! grep -q "^MISS the release 1.3 abstract differs" $(SPARE_SELFTEST)/abstract.txt; then \
+		echo "selftest: FAIL, the comparison passed"; exit 1; fi; \
+	echo "selftest: the comparison failed on the moved pin, as expected"
 
 # Own checks on the layout with the pool, with the power of its sign-off run
 R13_OWN := OWN_DIR=$(BUILD)/own_r13 OWN_DEF=$(R13_RESULTS)/6_final.def OWN_NETLIST=$(R13_RESULTS)/6_final.v \
@@ -236,11 +252,11 @@ spare-compare-selftest:
 spare-checks:
 	status=0; \
 	$(MAKE) spare-plan || status=1; \
-	$(MAKE) spare-check || status=1; \
+	$(MAKE) spare-check spare-check-cases || status=1; \
 	$(MAKE) spare-check-selftest spare-clock-selftest spare-scan-selftest spare-dont-touch-selftest || status=1; \
 	$(MAKE) spare-own-checks || status=1; \
 	$(MAKE) spare-phase-drift || status=1; \
-	$(MAKE) spare-views-check spare-abstract || status=1; \
+	$(MAKE) spare-views-check spare-abstract spare-abstract-selftest || status=1; \
 	$(MAKE) spare-equiv || status=1; \
 	$(MAKE) spare-compare spare-compare-selftest || status=1; \
 	exit $$status
