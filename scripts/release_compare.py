@@ -57,7 +57,7 @@ def main():
         old, new = before_figures.get(name), after_figures.get(name)
         if not isinstance(old, (int, float)) or not isinstance(new, (int, float)):
             continue
-        if name.endswith("_s"):
+        if name.endswith("_s") and not name.endswith("_per_s"):
             print(f"compare: figure {name}: {old:g} to {new:g}, a run time, not compared")
             continue
         change = 0.0 if old == new else (new - old) / abs(old) * 100.0 if old else float("inf")
