@@ -1,6 +1,179 @@
 Releases
 ========
 
+Release 1.3
+-----------
+
+Release 1.3 is release 1.1 with a pool of spare cells in its routed layout,
+so that a later fix to the function costs metal and via masks only (Plan of
+the latency equalizer, section Release 1.3). Its ports, pins, outline,
+registers, clock trees, constraints and function are release 1.1's, and its
+abstract is release 1.1's byte for byte. It is built from commit 538fd00.
+The depth-4 part, release 1.2, stays as released and has no spare cells.
+
+The pool
+~~~~~~~~
+
+38 groups of 19 cells, 722 cells in all, with 76 tie nets. Each group holds
+three INVx1, one each of BUFx4, NAND2x1, NOR2x1, AND2x2, AO21x1, AO22x1,
+XOR2x2, NOR3x1, AND4x1, AND5x1 and HB1xp67, two SDFHx1, two TIELOx1 and one
+TIEHIx1, all RVT. By kind the pool holds 114 INVx1, 76 SDFHx1, 76 TIELOx1
+and 38 of each other cell. Every cell of the function has a complete group
+within 40 um, 30 um in the intake and slot state and 20 um in the register
+block. The spare list (run record Spare cell list, and
+``runs/spare_list.csv``) gives every group and cell, and the integration
+notes say how a metal-only change uses them.
+
+What changed
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.3 against 1.1
+   * - RTL, function
+     - none; the final netlist is proved equal to release 1.1's RTL
+   * - layout
+     - 722 spare and tie cells added in free sites, 111 nets routed or
+       rerouted (76 tie nets, 35 neighbours); no release 1.1 cell moved,
+       resized or removed, and no wire from M6 up changed
+   * - abstract (``leq.lef``)
+     - equal to release 1.1's, byte for byte
+   * - netlist
+     - release 1.1's with the pool
+   * - written constraints
+     - release 1.1's, with ``set_dont_touch`` on every spare cell and tie
+       net
+   * - timing models, parasitics
+     - rebuilt from the layout in ``build/flow/views_r13``
+
+Before and after
+~~~~~~~~~~~~~~~~
+
+Both columns come from the same run, L21, whose release 1.1 figures equal
+run L20's. Every sign-off figure of both is in the run record Sign-off
+figures of releases 1.1 and 1.3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (run L21)
+     - Release 1.1
+     - Release 1.3
+     - Limit
+   * - setup WNS, func, SS / TT / FF
+     - +62.96 / +164.79 / +197.99 ps
+     - +62.96 / +164.79 / +197.99 ps
+     - 0
+   * - hold WNS, func, SS / FF
+     - +26.82 / +9.28 ps
+     - +26.79 / +9.28 ps
+     - 0
+   * - hold WNS, shift, SS / FF
+     - +26.13 / +2.77 ps
+     - +26.13 / +2.78 ps
+     - 0
+   * - setup WNS, shift, SS
+     - +6.290 ns
+     - +6.290 ns
+     - 0
+   * - insertion delay, skew per domain, SS
+     - at most 237.6 ps, at most 16.5 ps
+     - at most 237.6 ps, at most 16.5 ps
+     - 350 ps, 80 ps
+   * - Gray spread, worst bit, buffer data, SS
+     - 4.3, 107.1, 280.1 ps
+     - 4.3, 107.1, 280.1 ps
+     - 150, 600, 900 ps
+   * - static drop, VDD
+     - 2.716%
+     - 2.716%
+     - 3%
+   * - SLVT share
+     - 0%
+     - 0%
+     - 25%
+   * - throughput
+     - 1,066.7 Mkeys/s
+     - 1,066.7 Mkeys/s
+     - 1,066.6 Mkeys/s
+   * - cells of the function, placed
+     - 35,831
+     - 35,831
+     -
+   * - spare and tie cells of the pool
+     - none
+     - 722
+     -
+   * - cell area, utilization
+     - 6,069.1 um2, 53.56%
+     - 6,151.7 um2, 53.94%
+     -
+   * - power in the workload at TT, leakage
+     - 108.78 mW, 2.458 mW
+     - 108.78 mW, 2.458 mW
+     -
+   * - wire length, vias
+     - 285,464 um, 353,516
+     - 285,972 um, 356,196
+     -
+
+Every slack of release 1.3 is within 0.2 ps of release 1.1's (``make
+spare-compare``), and every other figure within 2%, except those that the
+pool moves by design: the cells, the cell area (+1.4%) and the utilization.
+The power's figures are the sign-off command's at the workload, in which the
+spares switch nothing, and its leakage moves by 0.1 uW.
+
+Sign-off
+~~~~~~~~
+
+One ``make signoff`` from a clean checkout of commit 538fd00, with the
+specification's limits beside it (run L21), built all four releases and
+signed off each, with each earlier release's figures compared with the
+record.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Verdict
+   * - release 1.0, ``signoff/leq.toml``
+     - SIGNOFF PASS, 29 passed; own checks and views read-back pass
+   * - release 1.1, ``signoff/leq_eco.toml``
+     - SIGNOFF PASS, 30 passed (``frozen`` included); own checks, views
+       read-back and the abstract comparison pass
+   * - release 1.3, ``signoff/leq_spare.toml``
+     - SIGNOFF PASS, 30 passed (``frozen`` with its goals included); own
+       checks, the spare checks, views read-back, the abstract comparison,
+       the final netlist's proof and the comparison with release 1.1 pass
+   * - release 1.2, ``signoff/leq_d4.toml``
+     - SIGNOFF PASS, 29 passed (goal ``die_area_um2`` included); own
+       checks, views read-back, the final netlist's proof, the depth checks
+       and the ``drop_wait`` run with its bad input pass
+   * - release 1.3, ``--release`` on the same layout
+     - SIGNOFF PASS, 30 passed, ``record`` 16 of 16; not applicable:
+       antenna, rebuilt, levels, faults
+
+The records are in the run records Final sign-off, Spare pool of release 1.3
+and Release runs, with the command's output.
+
+Known limitations
+~~~~~~~~~~~~~~~~~
+
+Those of releases 1.1 and 1.0 hold for 1.3 too. Further:
+
+* The pool guarantees one complete group within each cell's reach. The
+  median is two to five groups, and one at the fewest in every unit, so a
+  wider fix takes cells from further groups and must be timed for it.
+* A fix on a path below its unit's 5th-percentile setup slack cannot take an
+  AND5 at the full reach.
+* A spare flop that joins the function is not scanned unless the change
+  also joins it to a chain.
+* About half the tie nets jump to M4 for under 1 um.
+* The spare plan was reviewed after two trial insertions in the build
+  folder, not before the first one.
+
 Release 1.2
 -----------
 
@@ -89,8 +262,11 @@ Those of releases 1.1 and 1.0 hold for 1.2 too. Further:
 
 * The part's chip placement must put its south-west corner where release
   1.0's was against the bump array; other placements were not analysed.
-* The count of waiting drops saturates at 7, which no run reaches, so the
-  part's branch coverage is 99.4% (167 of 168).
+* The count of waiting drops saturates at 7, which only the ``drop_wait``
+  run reaches, with ``core_clk`` stopped. Beyond the conditions that the
+  interface states, ``OVFL[n]`` undercounts (Interface of the latency
+  equalizer, section OVFL in release 1.2). The design file's twelve runs
+  cover 167 of 168 branches, and ``drop_wait`` the last.
 * Hold in shift mode at FF is +2.3 ps, the part's thinnest margin.
 
 Release 1.1

@@ -1,6 +1,47 @@
 Release runs
 ============
 
+Release 1.3
+-----------
+
+Release 1.3, the spare pool, is commit 538fd00. ``make signoff`` (run L21,
+see the final sign-off record) built and signed off all four releases in a
+clean checkout of that commit, with the specification's limits beside it,
+and then ran the release bars of release 1.3's configuration on the same
+layout and build folder, as its last step::
+
+    signoff run signoff/leq_spare.toml --release --out build/signoff/release_spare
+
+It gave SIGNOFF PASS with 30 checks passed, with the release flag set in its
+report (``release_L21.txt``). ``record`` passed all 16 of its items against
+the rows of run S13-T3, whose layout L21 rebuilt. ``frozen`` passed its 14
+items against release 1.1's final layout, its goals included.
+``signoff/pending`` was empty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Result
+   * - sign-off command, ``--release``
+     - SIGNOFF PASS, 30 passed; not applicable: antenna, rebuilt, levels,
+       faults
+   * - ``goals``
+     - 4 of 4: 1,066.7 Mkeys/s (at least 1,066.6), die at most the locked
+       22,825 um2, ``cells_added`` 684 (at most 722), ``nets_rerouted`` 111
+       (at most 456)
+   * - ``record``
+     - 16 of 16 items, every main figure within 2% of ``signoff.csv``
+   * - own checks on the same layout (in ``make signoff``)
+     - ``own-clocks``, ``own-gray``, ``own-cells``, ``own-scan`` and
+       ``own-reset`` pass; the spare checks, the views read-back with every
+       spare kept ``dont_touch``, the abstract comparison, the final
+       netlist's proof and the comparison with release 1.1 pass
+
+The comparison with release 1.1 in L21 left the throughput out, since it
+took every figure that ends in ``_s`` for a run time. The script now
+compares it; the throughput is 1,066.7 Mkeys/s in both releases.
+
 Release 1.2
 -----------
 

@@ -1,6 +1,68 @@
 Final sign-off
 ==============
 
+Run L21 signs off all four releases. It was built from a clean checkout of
+commit 538fd00, with an empty build folder and the specification's limits
+beside the checkout, by one command::
+
+    make signoff
+
+That built release 1.0 to GDS with its views and pictures, release 1.1's ECO
+on it, and release 1.3's spare pool on release 1.1's routed layout, and beside
+them the depth-4 part (release 1.2) from its own synthesis to GDS, views and
+pictures on 6 threads of its own. It then ran the sign-off command on each
+configuration in turn, with each one's figures compared with ``signoff.csv``
+(``record``), the project's own checks and the views read-back on each
+layout, the comparison of the abstracts, release 1.3's spare checks, proof
+and comparison with release 1.1, the part's final netlist proof, depth checks
+and ``drop_wait`` run, and last the release bars on release 1.3. It took
+101 minutes, with 8 threads for releases 1.0, 1.1 and 1.3 and 6 for the part,
+and ended with exit status 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Sign-off command
+     - Own checks, views
+   * - release 1.0, ``signoff/leq.toml``
+     - SIGNOFF PASS, 29 passed, ``lock`` and ``record`` compared
+     - ``own-clocks``, ``own-gray``, ``own-cells``, ``own-scan``,
+       ``own-reset`` and ``views-check`` pass
+   * - release 1.1, ``signoff/leq_eco.toml``
+     - SIGNOFF PASS, 30 passed, ``frozen`` against the 1.0 layout
+     - the same checks on the ECO's layout pass, and ``eco-abstract``
+   * - release 1.3, ``signoff/leq_spare.toml``
+     - SIGNOFF PASS, 30 passed, ``frozen`` against the 1.1 layout with its
+       goals (``cells_added`` 684 of at most 722, ``nets_rerouted`` 111 of at
+       most 456)
+     - the same checks on the pool's layout pass, and ``spare-plan``,
+       ``spare-check`` with its cases and self-test, the clock, scan,
+       dont_touch and abstract self-tests, ``spare-phase-drift``,
+       ``spare-abstract``, ``spare-equiv`` (EQUIVALENT) and
+       ``spare-compare`` with its self-test
+   * - release 1.2, ``signoff/leq_d4.toml``
+     - SIGNOFF PASS, 29 passed, goal ``die_area_um2`` at 20,660 um2 among
+       them
+     - the same checks on the part's layout pass, and ``equiv-final``
+       (EQUIVALENT), ``d4-depth``, ``d4-drop-wait`` and its self-test
+   * - release 1.3, ``--release``
+     - SIGNOFF PASS, 30 passed, with the release flag set; ``record`` 16 of
+       16
+     - 
+
+The command's output is in ``signoff_L21.txt``. Each earlier release's
+figures were compared with the record of run L20 and passed; release 1.3's
+with the rows of its development run S13-T3, whose layout L21 rebuilt. Every
+slack of release 1.3 is within 0.2 ps of release 1.1's in the same run, and
+release 1.1's own clock and Gray bus reports equal run L20's line for line.
+Release 1.3 against release 1.1, figure by figure, is in Sign-off figures of
+releases 1.1 and 1.3 (``release_figures_r13.rst``), and the pool itself in
+Spare pool of release 1.3 (``spare_r13.rst``).
+
+Release 1.2, run L20
+--------------------
+
 Run L20 signs off all three releases. It was built from a clean checkout of
 commit 90a081b, with an empty build folder and the specification's limits
 beside the checkout, by one command::
