@@ -62,3 +62,13 @@ sign-off command's ``synth_cells`` figure leaves out (24,396 for the part and
    * - depth-4 part as signed off (D4-S2)
      - 24,415
 
+
+Release 1.3
+-----------
+
+Release 1.3 adds 722 spare and tie cells to release 1.1's layout, which keeps
+its 35,831 placed cells of the function (run L21). The sign-off command counts
+36,553 placed cells, of which 722 are the pool, and 684 added cells, since the
+38 high ties, which connect to nothing, are not counted as added. The pool is
+not design size: none of its cells takes part in the function until a metal
+fix joins it.
