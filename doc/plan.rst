@@ -848,8 +848,9 @@ so the 76 spare flops are the only exceptions (``spare_g*_flop_a`` and
 the own spare check confirms. The goals follow from this plan:
 ``cells_added`` at most 722, the pool with its ties, and ``nets_rerouted`` at
 most 456, the 76 tie nets with a margin of 10 neighbours a group. The release
-1.1 ECO moved 22 neighbours for 181 cells, about 2 for every 17 cells, so the
-margin is five times that rate.
+1.1 ECO moved 22 neighbours for 181 cells, about 2 for every 17 to 19 cells,
+so the margin is four to five times that rate. Run L21 moved 35 neighbours,
+under one a group.
 
 RTL freeze
 ----------
