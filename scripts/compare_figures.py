@@ -31,6 +31,7 @@ def main():
     parser.add_argument("--names", default="1.0,1.1", help="column names of the two releases")
     parser.add_argument("--run", required=True, help="run that made both reports")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--note", default="", help="a sentence to print under the verdicts")
     args = parser.parse_args()
 
     before_name, after_name = args.names.split(",")
@@ -59,6 +60,10 @@ def main():
         f"Verdicts: {before_name} {before_verdict}, {after_name} {after_verdict}. "
         f"{equal} figures are equal in both, and {len(changed)} differ or appear in one report alone.",
         "",
+    ]
+    if args.note:
+        lines += [args.note, ""]
+    lines += [
         ".. list-table::",
         "   :header-rows: 1",
         "",

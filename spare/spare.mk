@@ -266,7 +266,8 @@ spare-checks:
 
 spare-figures:
 	python3 scripts/compare_figures.py --before $(R11_SIGNOFF_OUT)/report.json --after $(R13_SIGNOFF_OUT)/report.json \
-		--names 1.1,1.3 --run $(FIGURES_RUN) --out runs/release_figures_r13.rst
+		--names 1.1,1.3 --run $(FIGURES_RUN) --out runs/release_figures_r13.rst \
+		--note "Release 1.3's placed_cells holds the 722 spare and tie cells of the pool besides the cells of the function, and cells_added counts the pool without its high ties, which connect to nothing."
 
 # Drift runs at random lane phases on release 1.1's sources, which release 1.3 keeps
 .PHONY: spare-phase-drift
