@@ -54,8 +54,9 @@ and ended with exit status 0.
 The command's output is in ``signoff_L21.txt``. Each earlier release's
 figures were compared with the record of run L20 and passed; release 1.3's
 with the rows of its development run S13-T3, whose layout L21 rebuilt. Every
-slack of release 1.3 is within 0.2 ps of release 1.1's in the same run, and
-release 1.1's own clock and Gray bus reports equal run L20's line for line.
+slack of release 1.3 is within 0.2 ps of release 1.1's in the same run,
+release 1.1's own clock and Gray bus reports equal run L20's line for line,
+and the final DEFs of releases 1.0, 1.1 and 1.2 equal run L20's.
 Release 1.3 against release 1.1, figure by figure, is in Sign-off figures of
 releases 1.1 and 1.3 (``release_figures_r13.rst``), and the pool itself in
 Spare pool of release 1.3 (``spare_r13.rst``).
