@@ -274,4 +274,5 @@ clean:
 
 include eco/eco.mk
 include spare/spare.mk
+include metal/metal.mk
 include d4/d4.mk

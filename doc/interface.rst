@@ -430,7 +430,8 @@ have been taken. Reads and writes are independent.
      - read-only
      - 
      - [0] change pending, [1] ``req_ready``, [7:2] sources out, [13:8]
-       applied enables, [22:16] applied latency
+       applied enables, [15] ``ERR`` (release 1.4 only), [22:16] applied
+       latency
    * - 0x0C
      - ``ERRORS`` (release 1.1 only)
      - read-only
@@ -498,6 +499,41 @@ changes nothing: no counter is cleared and no drain point is forced.
 Release 1.0 does not have ``ERRORS``: a read or a write of 0x0C gives SLVERR
 (2) and changes nothing, and its read data is 0. Nothing else at the ports or
 registers differs between the two releases.
+
+ERR, from release 1.4
+~~~~~~~~~~~~~~~~~~~~~
+
+``STATUS`` bit 15, ``ERR``, lets software that polls ``STATUS`` learn in the
+same access whether any error counter has counted. A read of ``STATUS`` taken
+at ``cfg_clk`` edge *c* returns ``ERR`` = 1 exactly when a read of ``ERRORS``
+taken at edge *c* would return a nonzero value, that is, when a read of at
+least one of the 28 error counters taken at edge *c* would return a nonzero
+value. ``ERR`` is therefore sampled from the counters in the same way and in
+the same cycle as a counter read (*ERRORS, from release 1.1* above). It is
+set by the first event of any counter and cleared by the clear of the last
+counter that is nonzero, and it stays set while any counter is saturated.
+
+``ERR`` has no state of its own, so its reset behaviour is the counters':
+
+* ``core_rst_n`` clears every counter, so ``ERR`` reads 0 whenever a read
+  of every counter would, during the reset and after it, until a counter
+  counts an event. With no error counted since the reset ended, a ``STATUS``
+  read in the first ``cfg_clk`` cycle after it returns ``ERR`` = 0.
+* ``cfg_rst_n`` leaves the counters as they are, so the first ``STATUS`` read
+  after it ends (accepted two ``cfg_clk`` cycles after the synchronizer
+  releases) returns ``ERR`` = 1 if any counter was nonzero before the reset
+  and has not been cleared since.
+* A lane reset clears no counter and leaves ``ERR`` as it is.
+
+A ``STATUS`` read in flight together with a counter write that clears the
+last nonzero counter has no defined order, as for a read and a write of the
+same counter: the read returns 1 or 0. A ``STATUS`` read in flight together
+with a counter's first event returns 1 if a read of that counter taken at the
+same edge would return a nonzero value, and 0 otherwise.
+
+Writes to ``STATUS`` still give OKAY and change nothing, and ``ERRORS`` and
+the counters behave as in release 1.1. In releases 1.0 to 1.3, ``STATUS`` bit
+15 reads 0.
 
 OVFL in release 1.2
 ~~~~~~~~~~~~~~~~~~~
@@ -596,3 +632,36 @@ The release 1.0 RTL that this document describes is frozen at commit 98ce26e.
 Release 1.1 is that RTL with the change in ``eco/`` applied (the ``ERRORS``
 register); it is built as a functional change to the routed 1.0 layout, as
 *Release 1.1* in the release notes describes.
+
+The registers differ between releases as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - ``ERRORS`` (0x0C)
+     - ``STATUS`` bit 15 (``ERR``)
+     - Built as
+   * - 1.0
+     - SLVERR
+     - reads 0
+     - the frozen RTL
+   * - 1.1
+     - yes
+     - reads 0
+     - a functional change to the routed 1.0 layout
+   * - 1.2 (depth-4 part)
+     - yes
+     - reads 0
+     - its own layout of the release 1.1 RTL with deeper lane buffers
+   * - 1.3
+     - yes
+     - reads 0
+     - release 1.1 with a spare cell pool
+   * - 1.4
+     - yes
+     - yes
+     - release 1.3 changed in metal and via layers alone, from its spare cells
+
+Release 1.4 is the release 1.1 RTL with the ``STATUS`` patches in ``eco/``
+applied on top (``status_rtl.patch``).

@@ -246,6 +246,27 @@ def check(args, report):
     masters, layer_order, via_layers = read_lefs(args.lef)
     say(f"plan {args.plan}: {len(groups)} groups, {plan['pool_cells']} cells, {plan['tie_nets']} tie nets")
 
+    # Read the cells that a metal change has taken, and the groups spent with them
+    used, spent = {}, set(args.spent.split(",")) if args.spent else set()
+    if args.used:
+        if not os.path.isfile(args.used):
+            raise CannotRun(f"no change {args.used}")
+        for number, line in enumerate(open(args.used), 1):
+            words = line.split("#")[0].split()
+            if not words:
+                continue
+            if len(words) != 3:
+                raise CannotRun(f"{args.used}:{number}: expected cell, pin and net")
+            used.setdefault(words[0], {})[words[1]] = words[2]
+        for cell in used:
+            found = re.match(r"(spare_g\d+)_", cell)
+            if found:
+                spent.add(found.group(1))
+        say(f"change {args.used}: {len(used)} cells, groups {', '.join(sorted(spent))} spent")
+    unknown_groups = sorted(spent - set(groups))
+    if unknown_groups:
+        raise CannotRun(f"group {unknown_groups[0]} is not in the plan")
+
     say(f"reading {args.def_path}")
     scale, components, def_vias, nets = read_def(args.def_path)
     via_layers.update(def_vias)
@@ -291,7 +312,7 @@ def check(args, report):
             misses.append(f"MISS pool: {group} is missing")
         elif problems:
             misses.append(f"MISS pool: {group} is incomplete ({', '.join(problems)})")
-        else:
+        elif group not in spent:
             complete.append(group)
 
     # Count the pool
@@ -338,7 +359,11 @@ def check(args, report):
         within += distance <= limits
     say(f"{len(names)} function cells, reach measured to {len(complete)} complete groups")
 
-    report.append("Reach to the nearest complete group (um)")
+    # Once a change has spent groups, the reach of what is left is reported and bounds no cell
+    if spent:
+        report.append(f"Reach to the nearest complete group (um), groups {', '.join(sorted(spent))} spent")
+    else:
+        report.append("Reach to the nearest complete group (um)")
     rows = []
     unit_names = [unit for unit, _pattern in UNITS] + ["unlabelled"]
     units = numpy.array(units)
@@ -357,7 +382,7 @@ def check(args, report):
             f"fewest {fewest}, median {median:g}")
     report += table(["unit", "cells", "limit", "largest", "at cell", "over", "fewest groups", "median groups"],
                     rows) + [""]
-    for index in numpy.flatnonzero(reach > limits):
+    for index in numpy.flatnonzero(reach > limits) if not spent else []:
         where = complete[nearest[index]] if nearest[index] >= 0 else "no complete group"
         misses.append(f"MISS reach {units[index]}: {names[index]} is {reach[index]:.2f} um from the nearest "
                       f"complete group ({where}), limit {limits[index]:.1f} um")
@@ -372,6 +397,10 @@ def check(args, report):
             for pin in entry["inputs"]:
                 inputs += 1
                 net = pin_net.get((name, pin))
+                if pin in used.get(name, {}):
+                    if net != used[name][pin]:
+                        misses.append(f"MISS change {name}/{pin} is on {net}, the change joins it to {used[name][pin]}")
+                    continue
                 tie = f"{group}_{tie_of[(kind, pin)]}"
                 if net is None:
                     misses.append(f"MISS tie {name}/{pin} is on no net")
@@ -410,6 +439,10 @@ def check(args, report):
             if kind not in present:
                 continue
             net = pin_net.get((present[kind], pin))
+            if pin in used.get(present[kind], {}):
+                if net != used[present[kind]][pin]:
+                    misses.append(f"MISS change {present[kind]}/{pin} drives {net}, the change gives it {used[present[kind]][pin]}")
+                continue
             others = [] if net is None else [f"{name}/{other}" for name, other in nets[net]["pins"]
                                              if (name, other) != (present[kind], pin)] + nets[net]["ports"]
             if others:
@@ -418,6 +451,19 @@ def check(args, report):
             else:
                 open_outputs += 1
     say(f"{open_outputs} spare outputs open")
+
+    # Check the pins of the change outside the pool
+    for cell, pins in sorted(used.items()):
+        if cell.startswith("spare_"):
+            if cell not in spares:
+                misses.append(f"MISS change {cell} is not in the layout")
+            continue
+        for pin, net in sorted(pins.items()):
+            if pin_net.get((cell, pin)) != net:
+                misses.append(f"MISS change {cell}/{pin} is on {pin_net.get((cell, pin))}, the change joins it to {net}")
+    if used:
+        joined = sum(len(pins) for pins in used.values())
+        say(f"{joined} pins of the change checked on {len(used)} cells")
 
     # Measure the tie wiring
     longest, longest_net, highest = 0.0, None, None
@@ -442,16 +488,18 @@ def check(args, report):
     say(f"longest tie net {longest_net} {longest:.2f} um, highest tie layer {highest}")
 
     report.append(f"Spare inputs on their ties: {inputs} inputs, {len(tie_nets)} tie nets")
-    report.append(f"Open spare outputs: {open_outputs} of {len(outputs) * len(found_groups)}")
+    taken = len([cell for cell in used if cell.startswith("spare_")])
+    report.append(f"Open spare outputs: {open_outputs} of {len(outputs) * len(found_groups) - taken}"
+                  + (f", besides the {taken} cells of the change" if taken else ""))
     report.append(f"Longest tie net: {longest_net}, {longest:.2f} um (limit {TIE_LENGTH_UM:.1f} um)")
     report.append(f"Highest tie layer: {highest} (M4 allowed)")
     report.append(f"Pool: {len(complete)} of {len(groups)} groups complete, {len(spares)} cells "
                   f"(plan {plan['pool_cells']}), {len(tie_nets)} tie nets (plan {plan['tie_nets']})")
     report.append("")
-    return plan, components, masters, groups, found_groups, misses
+    return plan, components, masters, groups, found_groups, misses, used
 
 
-def write_list(path, csv_path, def_path, plan, components, masters, groups, found_groups):
+def write_list(path, csv_path, def_path, plan, components, masters, groups, found_groups, used, args_used):
     members = [(kind["kind"], kind["master"], " ".join(kind["inputs"])) for kind in plan["kinds"]]
     members += [(tie["kind"], tie["master"], "none") for tie in plan["ties"]]
     rows, placed = [], []
@@ -469,14 +517,15 @@ def write_list(path, csv_path, def_path, plan, components, masters, groups, foun
             distance = abs(x + width / 2 - group["x"]) + abs(y + height / 2 - group["y"])
             if distance > farthest[1]:
                 farthest = (kind, distance)
-            placed.append([name, kind, master, f"{x:.3f}", f"{y:.3f}", orient])
+            placed.append([name, kind, master, f"{x:.3f}", f"{y:.3f}", orient, "yes" if member in used else "no"])
         if boxes:
             box = (f"{min(box[0] for box in boxes):.2f}, {min(box[1] for box in boxes):.2f} to "
                    f"{max(box[2] for box in boxes):.2f}, {max(box[3] for box in boxes):.2f}")
         else:
             box = "none"
+        taken = sorted(kind for kind, member in present.items() if member in used)
         rows.append([name, group["unit"], f"{group['x']:.2f}, {group['y']:.2f}", box,
-                     f"{farthest[0]}, {farthest[1]:.2f}", len(present)])
+                     f"{farthest[0]}, {farthest[1]:.2f}", len(present), ", ".join(taken) or "none"])
     counts = {}
     for present in found_groups.values():
         for kind in present:
@@ -486,7 +535,10 @@ def write_list(path, csv_path, def_path, plan, components, masters, groups, foun
         lines = [f".. Generated by scripts/spare_check.py from {relative(def_path)}; do not edit.", "",
                  "Spare cell list", "===============", "",
                  "Groups, with the centre of the plan and the placed cells' outline and farthest member (um).", ""]
-        lines += table(["Group", "Unit", "Centre", "Placed cells", "Farthest member", "Cells"], rows)
+        if used:
+            lines += [f"Cells used by the change in {relative(args_used)} are listed by kind in the last "
+                            "column; their groups no longer count as complete.", ""]
+        lines += table(["Group", "Unit", "Centre", "Placed cells", "Farthest member", "Cells", "Used"], rows)
         lines += ["", "Kinds of cell in every group.", ""]
         lines += table(["Kind", "Master", "Inputs", "In the pool"],
                        [[kind, master, inputs, counts.get(kind, 0)] for kind, master, inputs in members])
@@ -496,7 +548,7 @@ def write_list(path, csv_path, def_path, plan, components, masters, groups, foun
     if csv_path:
         with open(csv_path, "w", newline="") as file:
             writer = csv.writer(file)
-            writer.writerow(["group", "kind", "master", "x", "y", "orientation"])
+            writer.writerow(["group", "kind", "master", "x", "y", "orientation", "used"])
             writer.writerows(placed)
         say(f"wrote {csv_path}")
 
@@ -509,6 +561,8 @@ def main():
     parser.add_argument("--report", required=True)
     parser.add_argument("--list")
     parser.add_argument("--csv")
+    parser.add_argument("--used", help="change table whose spare cells are taken")
+    parser.add_argument("--spent", help="groups, comma-separated, left out of the reach as if taken")
     args = parser.parse_args()
 
     for path in (args.report, args.list, args.csv):
@@ -516,7 +570,7 @@ def main():
             os.remove(path)
     report = [f"Spare cell pool of {args.def_path}", f"Plan {args.plan}", ""]
     try:
-        plan, components, masters, groups, found_groups, misses = check(args, report)
+        plan, components, masters, groups, found_groups, misses, used = check(args, report)
     except Exception as error:
         reason = error if isinstance(error, CannotRun) else f"{type(error).__name__} {error}"
         say(f"FAIL, cannot run: {reason}")
@@ -524,7 +578,7 @@ def main():
             file.write("\n".join(report + [f"Result: FAIL, the check cannot run: {reason}"]) + "\n")
         return 2
 
-    write_list(args.list, args.csv, args.def_path, plan, components, masters, groups, found_groups)
+    write_list(args.list, args.csv, args.def_path, plan, components, masters, groups, found_groups, used, args.used)
     report += misses
     report.append(f"Result: FAIL, {len(misses)} {'miss' if len(misses) == 1 else 'misses'}" if misses else "Result: PASS")
     with open(args.report, "w") as file:
