@@ -1313,6 +1313,238 @@ many it left out. These checks hold the pool itself:
 runs ``spare-check-cases`` and the sign-off command's design and bench
 checks of release 1.3's configuration (``make spare-function``).
 
+STATUS bit 15, release 1.4
+--------------------------
+
+Release 1.4 adds ``ERR``, bit 15 of ``STATUS``, which reads 1 while any of
+the 28 error counters is nonzero (Interface of the latency equalizer, section
+ERR, from release 1.4). Its model and testbench checks are the patches
+``eco/status_model.patch`` and ``eco/status_tb.patch``. ``make
+metal-sources`` applies them after the RTL patch to a copy of the release 1.1
+sources under ``build/r14/src/``, and the release 1.0 and 1.1 files stay as
+they are. ``make metal-model-test`` runs the model cases on that copy, and
+``make metal-function`` runs the sign-off command's design, testbench and
+coverage checks on it.
+
+The model takes ``ERR`` from the same counter ranges as ``ERRORS``. The bit
+must be 1 when one range lies above 0 and 0 when every range is exactly 0,
+and may take either value otherwise. A 0 read then pins every counter to 0,
+and a 1 lifts the only counter that may be nonzero. Bits 14 and 31:23 must
+read 0. Two ``STATUS`` reads of the model cases (``lane_reset_rejoin`` and
+``table_deadline``) come after an error and now expect ``ERR`` set. Four new
+tests cover the first event, the last clear, open ranges and a saturated
+counter, each with values that must fail.
+
+The scoreboard checks ``ERR`` at every ``STATUS`` read of every run. It notes
+at each core edge whether some counter range lies above 0 and whether some
+range may be nonzero. A read taken at edge R shows the counters as they stood
+after edge R + 1. ``ERR`` may read 1 if some counter may be nonzero at an
+edge within 12 of that one, and 0 if every counter may be 0 at an edge from
+12 before it up to it. The window covers the cycles by which the scoreboard
+counts a lane word ahead of the design and a release after it. It looks back
+only for a 0, because the scoreboard clears a counter three edges before the
+design does and never after it. Where no range moves in the window, the bit
+read narrows the ranges as in the model. A lane burst leaves its lane's
+``UNEXP`` and ``OVFL`` open until they are read, since the scoreboard does
+not count burst words. The runs print how many reads they checked (155 in
+``registers``, 306 in all twelve).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 14 66
+
+   * - Check
+     - Run
+     - What it shows
+   * - Each counter alone
+     - ``registers``
+     - At L 24 every counter is cleared and ``ERR`` must read 0. Each
+       counter is then made the only nonzero one in turn: for each source a
+       parity error, a missing return, the late word that takes the return
+       it left owed, and a word with no slot, and for each lane a burst
+       whose ``UNEXP`` count is cleared after it. ``ERRORS`` must show that
+       counter alone, ``ERR`` must read 1, and after the counter's clear,
+       with random data and strobes, 0. The ``MISS`` clear ahead of each
+       ``LATE`` step must also bring ``ERR`` back to 0.
+   * - Last clear
+     - ``registers``
+     - All 28 counters are counted and then cleared in random order.
+       ``ERR`` must read 1 after each of the first 27 clears and 0 after the
+       last.
+   * - Saturation
+     - ``registers``
+     - ``STATUS`` is read after each clear of the saturation check of
+       release 1.1, so ``ERR`` is checked while the eleven counters hold
+       0xFFFF and as they are cleared.
+   * - Sweep around the first event
+     - ``protocol``
+     - The sweeps of ``PERR``, ``MISS`` and ``UNEXP`` of release 1.1 also
+       read ``STATUS`` at each edge of their window, with every other counter
+       cleared before the event. ``ERR`` must equal the OR of that kind's
+       counters read at the same edge, and must step from 0 to 1 inside the
+       window.
+   * - Sweep around the clear
+     - ``registers``
+     - ``PERR[4]``, ``UNEXP[5]``, ``OVFL[0]`` and ``PERR[1]``, each the only
+       nonzero counter, are cleared with a ``STATUS`` read in flight beside
+       the write, offered from one ``cfg_clk`` edge before the write to two
+       after it, and again with a read of the counter. ``ERR`` must agree
+       with the counter read at the same distance, and must read both 1 and
+       0 in the sweep.
+   * - Resets
+     - ``registers``
+     - ``PERR[5]`` is given two parity errors, so that its count is even. A
+       ``STATUS`` read held through a ``cfg_rst_n`` reset must be taken by
+       the sixth ``cfg_clk`` edge after it and read ``ERR`` = 1. A lane
+       reset must keep ``ERR`` at 1, and a ``core_rst_n`` reset must clear
+       it, each read about ten core cycles into the reset and at the first
+       ``cfg_clk`` edge after it ends. A lane reset with every counter at 0
+       must leave ``ERR`` at 0. After new counts, every reset together must
+       give ``ERR`` = 0 in the read held through it.
+
+The sweep around the first event leaves out ``LATE`` and ``OVFL``. A late
+return also counts in ``MISS``, and a burst also counts in its lane's
+``UNEXP``, which the sweep does not read at each edge. ``OVFL`` is therefore
+checked alone only after the burst's ``UNEXP`` count has been cleared, since
+no event counts in ``OVFL`` alone.
+
+The specification does not state ``STATUS`` bits 0 (change pending) and 7:2
+(sources out) while ``core_rst_n`` is low or RESET_WAIT runs. The design
+reads 0x403F01 there with the default settings, a change pending and no
+source out, until the drain point at the end of RESET_WAIT. The reads during
+and just after a core reset therefore compare every field of ``STATUS``
+except those seven bits.
+
+The checks lengthen the ``registers`` run to 106 us of simulated time (99 us
+in release 1.1) and the ``protocol`` run to 29 us (26 us), and their
+watchdogs grow by 8,000 and 3,000 cycles. The patched testbench passes all
+twelve runs on the release 1.4 RTL in the simulator and in Verilator. On the
+release 1.1 RTL, whose bit 15 reads 0, it fails eleven of them at the first
+``STATUS`` read after an error. The ``workload`` run, with one ``STATUS``
+read, passes there.
+
+Faults of the ERR logic
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``make metal-faults`` makes each fault below in a copy of the release 1.4
+``leq_csr.sv`` and runs ``registers`` and ``protocol`` on it, four faults at
+a time, with the macro read check on. A fault is caught only when a run ends
+with the testbench's own ``BENCH FAIL``. The target writes a summary to
+``build/r14/bench/faults.txt`` and fails unless every fault is caught. It
+took 32 s at four faults at a time, and 61 s with ``METAL_FAULT_JOBS=2``.
+``make signoff`` runs
+it, and CI runs ``make metal-bench-fault``, which takes ``LATE[3]`` out of the
+OR and must see the ``registers`` run fail with ``STATUS ERR with LATE[3]
+alone nonzero: reads 0, expected 1``. That target itself failed as it must
+when it was given counter 99, which does not exist, and so left the design
+whole (the run passed), and when it was given counter 12, whose run reports
+``PERR[3]`` instead.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 18 50
+
+   * - Fault
+     - Runs that fail
+     - First mismatch
+   * - Counter n taken out of the OR, for each n from 0 to 27
+     - ``registers``, and ``protocol`` for ``UNEXP[4]``
+     - ``STATUS ERR with LATE[3] alone nonzero: reads 0, expected 1``, and
+       the same line with its own counter for 26 others. For ``OVFL[2]``
+       the scoreboard's check of an earlier read comes first.
+   * - ``ERR`` stuck at 0
+     - both
+     - ``STATUS ERR of the read taken at edge 2172 reads 0, expected 1 from
+       the counters``
+   * - ``ERR`` stuck at 1, or inverted
+     - both
+     - ``STATUS ERR of the read taken at edge 310 reads 1, expected 0 from
+       the counters``
+   * - ``ERR`` in bit 14
+     - both
+     - ``STATUS 00407f02, expected 00403f02 under mask ffff7fff``
+   * - ``ERR`` in bit 23
+     - both
+     - ``STATUS 00c03f02, expected 00403f02 under mask ffff7fff``
+   * - AND of the counters in place of the OR
+     - both
+     - ``STATUS ERR of the read taken at edge 2172 reads 0, expected 1 from
+       the counters``
+   * - Bit 0 of each counter in place of the whole count
+     - ``registers``
+     - ``STATUS ERR before a cfg reset: reads 0, expected 1``
+   * - A counter at 0xFFFF left out
+     - ``registers``
+     - ``STATUS ERR of the read taken at edge 104522 reads 0, expected 1
+       from the counters``
+   * - ``ERR`` registered one core cycle late
+     - both
+     - ``PERR[4] read at edge 2 from the write that clears it: STATUS ERR
+       is 1 but the counter reads 0``, and in ``protocol`` ``STATUS ERR
+       read at edge 4 from a PERR event is 0, but the PERR counters read
+       there give 1``
+   * - ``ERR`` held until a core reset
+     - both
+     - ``STATUS ERR of the read taken at edge 20518 reads 1, expected 0
+       from the counters``
+   * - ``ERR`` cleared by a ``cfg_rst_n`` reset until the next event
+     - ``registers``
+     - ``STATUS ERR in the first read after a cfg reset: reads 0, expected
+       1``
+   * - ``ERR`` cleared by any counter clear until the next event
+     - ``registers``
+     - ``STATUS ERR of the read taken at edge 2606 reads 0, expected 1 from
+       the counters``
+
+The bit 0 fault survived the first form of the checks, whose reset steps
+counted a single parity error. They now count two, as above.
+
+Results of release 1.4
+~~~~~~~~~~~~~~~~~~~~~~
+
+The figures come from these two commands on the patched sources, runs
+metal_bench_h and metal_mutants_h::
+
+    signoff run signoff/leq_metal.toml --only lock,design,bench,coverage --out build/signoff/metal_bench_h
+    signoff run signoff/leq_metal.toml --only mutants --out build/signoff/metal_mutants_h
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.4
+     - Release 1.1
+     - Bar
+   * - Runs passed
+     - 12 of 12
+     - 12 of 12
+     - all
+   * - Lines covered
+     - 464 of 464 (100%)
+     - 460 of 460 (100%)
+     - 90%
+   * - Branches covered
+     - 166 of 166 (100%)
+     - 166 of 166 (100%)
+     - 90%
+   * - Mutants caught, all modules
+     - 29 of 30 (96.7%), 2 more proved equivalent
+     - 29 of 30 (96.7%), 2 more proved equivalent
+     - 85%
+   * - Mutants caught, control logic
+     - 18 of 20 (90%)
+     - 18 of 20 (90%)
+     - 70%
+
+The twelve runs took 18.2 s in Verilator. The survivors are mutants 29, 95
+and 107 at the same lines as in releases 1.0 and 1.1, answered under
+Surviving mutants. The draw has no mutant in the new lines of
+``leq_csr.sv``, the ``any_error`` term and the ``STATUS`` read word. A second draw (``--seed 2``) has none there either, and its survivors
+are mutants 0 and 16 of the second draw of release 1.1, answered under Second
+draw. Draws 3 and 4, run for review as well, have no mutant in the new lines,
+and their survivors lie in release 1.0 logic. The faults above stand in for mutants of the new lines, since they hold
+each bit of that logic stuck, inverted, moved or delayed.
+
 Either-way windows
 ------------------
 
