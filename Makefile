@@ -97,9 +97,9 @@ function:
 model-test:
 	python3 tests/test_model.py
 
-# Three groups side by side, each with its own log: the simulator and proofs, the 1.0 flow with
-# release 1.1's ECO on it, and the depth-4 part.
-CI_GROUPS := ci-function ci-flow d4-ci
+# Four groups side by side, each with its own log: the simulator and proofs, the 1.0 flow with
+# release 1.1's ECO on it, the depth-4 part, and release 1.4's function.
+CI_GROUPS := ci-function ci-flow d4-ci metal-ci
 CI_DIR := $(BUILD)/ci
 
 ci-function: function model-test bench bench-selftest depth4 formal eco-function eco-model-test d4-depth-selftest \
@@ -110,7 +110,7 @@ ci-flow: place check-floorplan equiv early eco-layout eco-equiv
 # The sources and netlist that several groups read are made first, so that no group rebuilds them
 ci:
 	@rm -rf $(CI_DIR) && mkdir -p $(CI_DIR)
-	$(MAKE) --no-print-directory eco-sources d4-sources synth
+	$(MAKE) --no-print-directory eco-sources metal-sources d4-sources synth
 	@start=$$(date +%s); status=0; \
 	for group in $(CI_GROUPS); do \
 		( begin=$$(date +%s); $(MAKE) --no-print-directory $$group > $(CI_DIR)/$$group.log 2>&1; \
@@ -233,23 +233,22 @@ $(FLOW_DIR)/units.png: $(ECO_RESULTS)/6_final.gds flow/unit_picture.py
 		--out $@ --summary $(FLOW_DIR)/units.txt
 
 # Sign-off from a clean build: every release to GDS, the sign-off command on each, then the
-# project's own checks on each layout, and release 1.3 against the release bars
-# Release 1.1 is the ECO of release 1.0 and release 1.3 adds spare cells to release 1.1's layout,
-# so one build gives all three. The depth-4 part is built beside them with threads of its own,
-# and its sign-off runs after them, since each run with --record rewrites runs/signoff.csv.
-# SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the main figures.
+# project's own checks on each layout, and release 1.4 against the release bars
+# Release 1.1 is the ECO of release 1.0, release 1.3 adds spare cells to release 1.1's layout and
+# release 1.4 reconnects some of them, so one build gives all four. The depth-4 part is built
+# beside them with threads of its own. Once every layout is built, three lanes run side by side,
+# each with its own log: releases 1.0 and 1.1, releases 1.3 and 1.4, and the depth-4 part.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the main figures; the
+# lanes then run one after the other, since each recording run rewrites that file.
 SIGNOFF_OUT := build/signoff/$(TOP)
 SIGNOFF_FLAGS ?=
+SIGNOFF_LOG := $(BUILD)/signoff_lanes
+SIGNOFF_LANES := signoff-lane-1.0 signoff-lane-1.3 signoff-lane-1.2
 
-signoff:
-	$(MAKE) clean
-	@echo "signoff: building releases 1.0, 1.1 and 1.3, and the depth-4 part beside them ($(D4_LOG))"
+.PHONY: $(SIGNOFF_LANES)
+
+signoff-lane-1.0:
 	status=0; \
-	( $(MAKE) d4-build > $(D4_LOG) 2>&1; echo $$? > $(D4_LOG).status ) & \
-	$(MAKE) $(VIEWS)/$(TOP).gds $(R11_VIEWS)/$(TOP).gds $(R13_VIEWS)/$(TOP).gds picture units eco-synth eco-picture \
-		spare-picture || status=1; \
-	wait; \
-	tail -5 $(D4_LOG); [ "$$(cat $(D4_LOG).status)" = 0 ] || status=1; \
 	echo "signoff: release 1.0"; \
 	signoff run signoff/$(TOP).toml $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k own-checks || status=1; \
@@ -258,21 +257,57 @@ signoff:
 	signoff run signoff/$(TOP)_eco.toml $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) eco-own-checks || status=1; \
 	$(MAKE) eco-views-check eco-abstract || status=1; \
+	exit $$status
+
+signoff-lane-1.3:
+	status=0; \
 	echo "signoff: release 1.3"; \
 	signoff run $(R13_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) spare-checks || status=1; \
-	$(MAKE) d4-checks || status=1; \
-	echo "signoff: release 1.3, release bars"; \
-	signoff run $(R13_CONFIG) --release --out build/signoff/release_spare || status=1; \
+	echo "signoff: release 1.4"; \
+	signoff run $(R14_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) metal-checks || status=1; \
+	exit $$status
+
+signoff-lane-1.2:
+	$(MAKE) d4-checks
+
+signoff:
+	$(MAKE) clean
+	@echo "signoff: building releases 1.0, 1.1, 1.3 and 1.4, and the depth-4 part beside them ($(D4_LOG))"
+	status=0; \
+	( $(MAKE) d4-build > $(D4_LOG) 2>&1; echo $$? > $(D4_LOG).status ) & \
+	$(MAKE) $(VIEWS)/$(TOP).gds $(R11_VIEWS)/$(TOP).gds $(R13_VIEWS)/$(TOP).gds $(R14_VIEWS)/$(TOP).gds \
+		picture units eco-synth eco-picture spare-picture metal-synth metal-picture || status=1; \
+	wait; \
+	tail -5 $(D4_LOG); [ "$$(cat $(D4_LOG).status)" = 0 ] || status=1; \
+	mkdir -p $(SIGNOFF_LOG); \
+	for lane in $(SIGNOFF_LANES); do \
+		if [ -n "$(SIGNOFF_FLAGS)" ]; then \
+			$(MAKE) --no-print-directory $$lane > $(SIGNOFF_LOG)/$$lane.log 2>&1; echo $$? > $(SIGNOFF_LOG)/$$lane.status; \
+		else \
+			( $(MAKE) --no-print-directory $$lane > $(SIGNOFF_LOG)/$$lane.log 2>&1; echo $$? > $(SIGNOFF_LOG)/$$lane.status ) & \
+		fi; \
+	done; \
+	wait; \
+	for lane in $(SIGNOFF_LANES); do \
+		echo "signoff: ---- $$lane ----"; cat $(SIGNOFF_LOG)/$$lane.log; \
+		echo "signoff: $$lane: exit status $$(cat $(SIGNOFF_LOG)/$$lane.status)"; \
+		[ "$$(cat $(SIGNOFF_LOG)/$$lane.status)" = 0 ] || status=1; \
+	done; \
+	echo "signoff: release 1.4, release bars"; \
+	signoff run $(R14_CONFIG) --release --out build/signoff/release_metal || status=1; \
 	echo "signoff: exit status $$status"; \
 	exit $$status
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR)/results $(FLOW_DIR)/logs $(FLOW_DIR)/reports $(FLOW_DIR)/objects \
 		$(PLAN_DIR) $(PLACED_DEF) $(PLACED_NETLIST) $(EQUIV_DIR) $(FINAL_EQUIV_DIR) $(STAMPS) $(VIEWS) \
-		$(R11) $(R11_VIEWS) $(R13) $(R13_VIEWS) $(D4) $(D4_LOG) $(D4_LOG).status
+		$(R11) $(R11_VIEWS) $(R13) $(R13_VIEWS) $(R14) $(R14_VIEWS) $(D4) $(D4_LOG) $(D4_LOG).status \
+		$(SIGNOFF_LOG)
 
 include eco/eco.mk
 include spare/spare.mk
 include metal/metal.mk
+include metal/bench.mk
 include d4/d4.mk

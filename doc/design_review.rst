@@ -15,7 +15,10 @@ of the spare plan of release 1.3 by a reviewer with no part in it, who read
 the requirements, the plan and the layout of a trial insertion. Two trial
 insertions ran in the build folder while the plan was derived, so the review
 came after them and before the insertion that release 1.3 is built from.
-Rows W1 to W5 come from those trials.
+Rows W1 to W5 come from those trials. Rows X1 to X10 come from a review of
+the plan of release 1.4 (Plan of the latency equalizer, Release 1.4) by a
+reviewer with no part in it, who read the requirements, the interface change,
+the plan and the release 1.3 netlist before the first insertion.
 
 .. list-table::
    :header-rows: 1
@@ -653,3 +656,102 @@ Rows W1 to W5 come from those trials.
      - ``make spare-timing``, ``own-clocks`` on release 1.3; ``make
        spare-clock-selftest`` (one spare CLK off its tie gives ``MISS 1
        register clock pins are reached by no clock``)
+   * - X1
+     - The interface said that a lane reset leaves ``ERR`` as it is. In
+       traffic the reset sets it: keys that name the source while it is out
+       count in ``MISS[s]``, and its words before the rejoin in ``UNEXP[s]``.
+       The bench tried only quiet resets.
+     - high
+     - The interface states what each reset does to ``ERR``, the returns
+       counted in ``UNEXP[s]`` after a core reset with traffic included. The
+       bench adds a lane reset and a core reset in traffic.
+     - Interface of the latency equalizer, *ERR, from release 1.4*;
+       Verification of the latency equalizer, *STATUS bit 15, release 1.4*
+   * - X2
+     - After release 1.4, ``get_cells spare_g*`` returns 21 cells that carry
+       the function, still ``dont_touch``, some with inputs on a tie, while
+       the integration notes call every spare tied with an open output. A
+       chip-level change that follows the notes could break ``ERR``.
+     - high
+     - The written constraints of the views name the spares in use, the
+       integration notes list them, and the spare list marks them. The
+       constraint check compares the named cells with the change and fails
+       on a missing or extra name.
+     - ``make metal-views-check``; ``make metal-views-selftest`` (release
+       1.3's constraints, which name none, give ``MISS spare_g11_and2 is in
+       use by the change but not listed``)
+   * - X3
+     - The plan's logic check covered only the AND of the zero nets: with
+       the taps of address bits 2 and 3 swapped it still passed, while the
+       register's data then differs from the RTL.
+     - medium
+     - ``flow/status_plan.py`` also checks the register's new data against
+       the plan's function in all 128 cases of the zero tree and the six
+       other taps, each tap taken as the plan states.
+     - ``make metal-plan``; ``make metal-plan-selftest`` (the swapped taps
+       give ``MISS u_csr.status_data_15 differs from the plan's data``)
+   * - X4
+     - The layer hold (``set_routing_layers`` on a routed database) is the
+       setting that the machine's notes say can stop at old guides, the
+       plan's trial was not recorded, and the alternatives covered only
+       timing.
+     - medium
+     - The trial is recorded with its commands and result, and the plan
+       names a fallback (the change's nets routed in a scratch session in
+       which every other net is special).
+     - run records, Status route trial; sign-off ``frozen`` layers on
+       release 1.4
+   * - X5
+     - M4 changes only because whole nets are rerouted; five of the six tie
+       nets use M4 too, which the plan did not say.
+     - low
+     - The plan states it. M4 stays open, since the nets' own wiring and the
+       tie nets already use it.
+     - Plan of the latency equalizer, Release 1.4, Layers; ``make
+       metal-masks``
+   * - X6
+     - The plan said that the data pins are not selected in ``shift``, but
+       the kit's scan flop times its data pin in both modes. The shortest new
+       path has a lower bound of 54.7 ps of hold at FF.
+     - low
+     - The plan states the bound and that both modes count.
+     - sign-off hold at FF in ``func`` and ``shift`` on release 1.4
+   * - X7
+     - The release 1.0 sentence on read timing (a read taken at edge *c*
+       returns the register as it stood after edge *c* + 1, with
+       ``axil_rvalid`` high from that edge) does not say whether edges are
+       core or ``cfg_clk`` edges, and ``ERR`` relies on it.
+     - low
+     - Open. The sentence is release 1.0's and unchanged. The bench reads it
+       in core edges and checks ``ERR``, ``ERRORS`` and the counters at the
+       same edge, so ``ERR`` is held to the counters' timing whatever the
+       reading.
+     - Verification of the latency equalizer, *STATUS bit 15, release 1.4*
+       (the sweeps)
+   * - X8
+     - Several statements could not be checked exactly: the first read after
+       ``cfg_rst_n`` was timed from the synchronizer's release, the clear of
+       the last counter ignored an event in the clear cycle, the register
+       table called ``ERRORS`` release 1.1 only, and ``STATUS`` bits 0 and
+       7:2 during a core reset are not stated.
+     - low
+     - The interface restates the first three. Bits 0 and 7:2 during a core
+       reset stay unstated (release 1.0's text), and the bench leaves them
+       unchecked there.
+     - Interface of the latency equalizer, *ERR, from release 1.4*
+   * - X9
+     - Software cannot tell a 1.3 part, whose bit 15 reads 0, from a 1.4 part:
+       the block has no release field.
+     - low
+     - The integration notes say that the release must come from the chip's
+       own identification, and that only ``ERRORS`` is valid before 1.4.
+     - Integration of the latency equalizer, Release 1.4
+   * - X10
+     - The second alternative took one of lane 0's groups, the goal of 120
+       rerouted nets rested on a rate, the frozen layers left out V9 and Pad,
+       and the plan did not say which kinds the spent groups keep.
+     - low
+     - The alternative takes ``spare_g27`` and ``spare_g20``, the goal states
+       its basis with the trial, the frozen table holds V9 and Pad, and the
+       plan lists what the three groups keep.
+     - Plan of the latency equalizer, Release 1.4

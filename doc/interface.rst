@@ -430,10 +430,10 @@ have been taken. Reads and writes are independent.
      - read-only
      - 
      - [0] change pending, [1] ``req_ready``, [7:2] sources out, [13:8]
-       applied enables, [15] ``ERR`` (release 1.4 only), [22:16] applied
+       applied enables, [15] ``ERR`` (from release 1.4), [22:16] applied
        latency
    * - 0x0C
-     - ``ERRORS`` (release 1.1 only)
+     - ``ERRORS`` (from release 1.1)
      - read-only
      - 0
      - [27:0] bit n is 1 while error counter n is nonzero; [31:28] read 0
@@ -509,21 +509,28 @@ at ``cfg_clk`` edge *c* returns ``ERR`` = 1 exactly when a read of ``ERRORS``
 taken at edge *c* would return a nonzero value, that is, when a read of at
 least one of the 28 error counters taken at edge *c* would return a nonzero
 value. ``ERR`` is therefore sampled from the counters in the same way and in
-the same cycle as a counter read (*ERRORS, from release 1.1* above). It is
-set by the first event of any counter and cleared by the clear of the last
-counter that is nonzero, and it stays set while any counter is saturated.
+the same cycle as a counter read (*ERRORS, from release 1.1* above). Any
+counter's first event sets it, and it stays set while any counter is
+nonzero, saturated counters included. The clear of the last nonzero counter
+clears it, unless an event is counted in that clear's cycle, which is counted
+after the clear (Registers above).
 
 ``ERR`` has no state of its own, so its reset behaviour is the counters':
 
 * ``core_rst_n`` clears every counter, so ``ERR`` reads 0 whenever a read
   of every counter would, during the reset and after it, until a counter
   counts an event. With no error counted since the reset ended, a ``STATUS``
-  read in the first ``cfg_clk`` cycle after it returns ``ERR`` = 0.
-* ``cfg_rst_n`` leaves the counters as they are, so the first ``STATUS`` read
-  after it ends (accepted two ``cfg_clk`` cycles after the synchronizer
-  releases) returns ``ERR`` = 1 if any counter was nonzero before the reset
-  and has not been cleared since.
-* A lane reset clears no counter and leaves ``ERR`` as it is.
+  read in the first ``cfg_clk`` cycle after it returns ``ERR`` = 0. Note that
+  returns still in flight when the reset asserts arrive during RESET_WAIT and
+  are counted in ``UNEXP[s]``, so after a reset with traffic ``ERR`` is
+  usually set again before ``req_ready`` rises.
+* ``cfg_rst_n`` clears no counter, so the first ``STATUS`` read accepted after
+  it ends returns ``ERR`` = 1 exactly when a read of some counter would return
+  a nonzero value.
+* A lane reset clears no counter either, so ``ERR`` stays set while any
+  counter is nonzero. The reset itself can set it: keys that name the source
+  while it is out count in ``MISS[s]``, and its words that arrive after the
+  reset ends and before it rejoins count in ``UNEXP[s]`` (Resets above).
 
 A ``STATUS`` read in flight together with a counter write that clears the
 last nonzero counter has no defined order, as for a read and a write of the
@@ -663,5 +670,5 @@ The registers differ between releases as follows:
      - yes
      - release 1.3 changed in metal and via layers alone, from its spare cells
 
-Release 1.4 is the release 1.1 RTL with the ``STATUS`` patches in ``eco/``
-applied on top (``status_rtl.patch``).
+Release 1.4 is the release 1.1 RTL with the ``STATUS`` change in ``eco/``
+applied on top.

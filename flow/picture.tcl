@@ -18,7 +18,14 @@ foreach layer {M4 M5 M6 M7 M8 M9 V1 V2 V3 V4 V5 V6 V7 V8} {
 
 # Mark the cells of a later change, and frame them where an area is given
 if {[info exists ::env(LEQ_PICTURE_MARK)]} {
-    select -type Inst -name $::env(LEQ_PICTURE_MARK) -highlight 1
+    foreach pattern $::env(LEQ_PICTURE_MARK) {
+        select -type Inst -name $pattern -highlight 1
+    }
+    if {[info exists ::env(LEQ_PICTURE_NETS)]} {
+        foreach pattern $::env(LEQ_PICTURE_NETS) {
+            select -type Net -name $pattern -highlight 2
+        }
+    }
     foreach layer {M1 M2 M3} {
         lappend options -display_option [list Layers/$layer false]
     }

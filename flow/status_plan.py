@@ -25,6 +25,27 @@ FUNCTIONS = {
 ZERO = re.compile(r"^u_csr\.errors_zero_(\d+)$")
 COUNTERS = 28
 
+# What the plan takes each other tap to be (Plan of the latency equalizer, Release 1.4)
+ROLES = {
+    "_00787_": "address bit 2 inverted",
+    "_00788_": "address bit 3 inverted",
+    "_16077_": "read data load",
+    "u_csr.errors_read_upper": "address bits 7 to 4 zero",
+    "u_csr.errors_read_lower": "address bits 1 and 0 zero, out of reset",
+    "u_csr.errors_data_15": "release 1.3 data",
+}
+
+
+class Miss(Exception):
+    pass
+
+
+def expected_data(role):
+    """Data of bit 15: the release 1.3 data, or ERR at a read of STATUS (0x08)"""
+    status = (role["read data load"] and role["address bits 7 to 4 zero"] and not role["address bit 3 inverted"]
+              and role["address bit 2 inverted"] and role["address bits 1 and 0 zero, out of reset"])
+    return role["release 1.3 data"] or (status and not role["all zero"])
+
 
 def say(text):
     print(f"status plan: {text}", flush=True)
@@ -152,7 +173,7 @@ def check_logic(gates, created, register):
         members = set()
         for _polarity, part in parts:
             if members & part:
-                raise CannotRun(f"{net} takes counter {sorted(members & part)[0]} twice")
+                raise Miss(f"{net} takes counter {sorted(members & part)[0]} twice")
             members |= part
         for polarity in (True, False):
             expected = [all(value == part_polarity for value, (part_polarity, _part) in zip(values, parts)) == polarity
@@ -175,8 +196,31 @@ def check_logic(gates, created, register):
             if result[0]:
                 root = net
     if root is None:
-        raise CannotRun("no new net is the AND of all 28 counter zeros")
+        raise Miss("no new net is the AND of all 28 counter zeros")
     say(f"{root} is the AND of all {COUNTERS} counter zeros, each taken once")
+
+    # Check the register's new data against the plan's function, the zero tree taken as one input
+    def evaluate(net, values):
+        if net in values:
+            return values[net]
+        if net not in created:
+            raise Miss(f"{net} reaches the register's data but is neither the zero tree nor a tap the plan names")
+        gate = gates[created[net]]
+        pins = {pin: False for pin in ("A", "B", "C", "D", "E", "A1", "A2", "B1", "B2")}
+        pins.update({pin: evaluate(source, values) for pin, source in gate["inputs"].items()})
+        return FUNCTIONS[gate["master"]](pins)
+
+    data = register[2]
+    taps = [root] + sorted(ROLES)
+    wrong = 0
+    for vector in itertools.product((False, True), repeat=len(taps)):
+        values = dict(zip(taps, vector))
+        role = {ROLES.get(net, "all zero"): value for net, value in values.items()}
+        if evaluate(data, values) != expected_data(role):
+            wrong += 1
+    if wrong:
+        raise Miss(f"{data} differs from the plan's data of bit 15 in {wrong} of {2 ** len(taps)} cases")
+    say(f"{data} is the release 1.3 data ORed with ERR at a STATUS read, in all {2 ** len(taps)} cases")
     return root, functions
 
 
@@ -268,11 +312,50 @@ def figures(args):
     lines.append(f"Cells: {len(gates)} spares in {len(groups)} groups ({', '.join(groups)}); "
                  f"new nets: {len(created)}; existing nets joined: {len([net for net in loads if net not in created])}"
                  f" and the register's old data net {register[3]}")
+    if args.json:
+        with open(args.json, "w") as file:
+            json.dump([{key: path[key] for key in ("tap", "net", "clock", "arrival", "predicted", "predicted_slack")}
+                       | {"cost": sum(stage[4] for stage in path["stages"])} for path in paths], file, indent=1)
     worst = min(paths, key=lambda path: path["predicted_slack"])
     say(f"worst predicted path from {worst['tap']}: {worst['predicted_slack']:.1f} ps slack")
     with open(args.out, "w") as file:
         file.write("\n".join(lines) + "\n")
     say(f"wrote {args.out}")
+
+
+def measured(args):
+    """Measured paths of the routed change beside the plan's prediction"""
+    predicted = {path["tap"]: path for path in json.load(open(args.json))}
+    rows, errors = [], []
+    for line in open(args.taps):
+        if not line.startswith("through "):
+            continue
+        _kind, tap, clock, arrival, slack, _required = line.split()
+        if tap not in predicted:
+            raise CannotRun(f"the plan has no path from {tap}")
+        plan = predicted.pop(tap)
+        error = float(arrival) - plan["predicted"]
+        errors.append(error)
+        rows.append((float(slack), [plan["net"].replace("u_csr.", ""), clock, f"{plan['predicted']:.1f}",
+                                    f"{float(arrival):.1f}", f"{error:+.1f}", f"{plan['predicted_slack']:.1f}",
+                                    f"{float(slack):.1f}"]))
+    if predicted:
+        raise CannotRun(f"no measured path from {sorted(predicted)[0]}")
+    rows.sort(key=lambda row: row[0])
+    lines = [f".. Generated by flow/status_plan.py from the routed release 1.4 layout of run {args.run}; do not edit.",
+             "", *table(["Tap", "Clock", "Predicted arrival (ps)", "Measured arrival (ps)", "Difference (ps)",
+                         "Predicted slack (ps)", "Measured slack (ps)"], [row for _slack, row in rows]), "",
+             f"Measured minus predicted arrival: {min(errors):+.1f} to {max(errors):+.1f} ps over {len(errors)} paths, "
+             f"mean {sum(errors) / len(errors):+.1f} ps"]
+    with open(args.out, "w") as file:
+        file.write("\n".join(lines) + "\n")
+    say(lines[-1])
+    say(f"wrote {args.out}")
+
+
+def logic(args):
+    _change, gates, _loads, created, register, _components, _masters, _nets = build(args)
+    check_logic(gates, created, register)
 
 
 def pins(args):
@@ -282,13 +365,15 @@ def pins(args):
         if net not in created:
             driver, pin = driver_of(net, created, nets, components)
             words += ["tap", f"{driver}/{pin}"]
+    if args.through:
+        words = [word if word != "tap" else "through" for word in words]
     words += ["end", f"{register[0]}/{register[1]}"]
     print(" ".join(words))
 
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("action", choices=["pins", "figures"])
+    parser.add_argument("action", choices=["logic", "pins", "figures", "measured"])
     parser.add_argument("--change", required=True)
     parser.add_argument("--plan", required=True)
     parser.add_argument("--lef", action="append", required=True)
@@ -297,12 +382,21 @@ def main():
     parser.add_argument("--cost")
     parser.add_argument("--run", default="unnamed")
     parser.add_argument("--out")
+    parser.add_argument("--json", help="predicted paths, written by figures and read by measured")
+    parser.add_argument("--through", action="store_true", help="list the taps as paths through them to the register")
     args = parser.parse_args()
     try:
-        if args.action == "pins":
+        if args.action == "logic":
+            logic(args)
+        elif args.action == "pins":
             pins(args)
-        else:
+        elif args.action == "figures":
             figures(args)
+        else:
+            measured(args)
+    except Miss as error:
+        say(f"MISS {error}")
+        return 1
     except CannotRun as error:
         say(f"FAIL, cannot run: {error}")
         return 2

@@ -55,10 +55,22 @@ foreach net [[ord::get_db_block] getNets] {
         lappend kept_nets [$net getName]
     }
 }
+# Name the spares that a metal change has joined to the function, whose outputs have loads
+set used_cells {}
+foreach name $kept_cells {
+    foreach iterm [[[ord::get_db_block] findInst $name] getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isOutputSignal] || $net eq "NULL"} continue
+        if {[llength [$net getITerms]] > 1 || [llength [$net getBTerms]]} {
+            lappend used_cells $name
+        }
+    }
+}
 if {[llength $kept_cells] || [llength $kept_nets]} {
     set file [open $::env(LEQ_VIEWS)/${name}_$::env(LEQ_MODE).sdc a]
     puts $file "set_dont_touch \[get_cells {[lsort $kept_cells]}\]"
     puts $file "set_dont_touch \[get_nets {[lsort $kept_nets]}\]"
+    puts $file "# Spare cells in use by the function: [expr {[llength $used_cells] ? [lsort $used_cells] : "none"}]"
     close $file
     puts "views: [llength $kept_cells] cells and [llength $kept_nets] nets kept dont_touch in the $::env(LEQ_MODE) constraints"
 }

@@ -30,6 +30,15 @@ foreach {kind name} $::env(OWN_PINS) {
                 incr count
             }
         }
+    } elseif {$kind eq "through"} {
+        set path_end [lindex [find_timing_paths -through $pin -to [get_pins $::env(OWN_END)] -path_delay max] 0]
+        if {$path_end eq ""} {
+            puts "check: FAIL no path through $name to $::env(OWN_END)"
+            exit 2
+        }
+        set figures [pin_figures $path_end [get_full_name [get_property $path_end endpoint]]]
+        puts $report "through $name $figures"
+        incr count
     } else {
         set path_end [lindex [find_timing_paths -through $pin -path_delay max] 0]
         if {$path_end eq ""} {

@@ -19,7 +19,7 @@ gds = "build/flow/results/asap7/leq/r14/6_final.gds"
 [frozen]
 start = "build/flow/results/asap7/leq/r13/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement", "base_layers"]
-layers = ["V0", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
+layers = ["V0", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad"]
 except = []
 reason = "a metal-only change: no cell is added, moved, resized or removed, the fill stays, and the change is routed on M1 to M4"
 

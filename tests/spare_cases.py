@@ -225,6 +225,25 @@ def float_pin(text, instance, pin):
     return text
 
 
+def move_pin(text, instance, pin, target):
+    text = float_pin(text, instance, pin)
+    joined = []
+
+    # Join the pin to the target net
+    def join_net(statement):
+        if statement_name(statement) == target:
+            joined.append(target)
+            head = re.match(r"\s*-\s+\S+", statement)
+            return statement[:head.end()] + f" ( {instance} {pin} )" + statement[head.end():]
+        return statement
+    text, _nets = edit_section(text, "NETS", join_net)
+    if len(joined) != 1:
+        say(f"FAIL, {target} names {len(joined)} nets where one was expected")
+        sys.exit(1)
+    say(f"joined {instance}/{pin} to {target}")
+    return text
+
+
 def synthetic(args):
     plan = json.load(open(args.plan))
     sizes = read_lef_sizes(args.lef)
@@ -287,6 +306,10 @@ def edit(args):
     if args.float_pin:
         instance, pin = args.float_pin.split("/")
         text = float_pin(text, instance, pin)
+    if args.move_pin:
+        where, target = args.move_pin.split("=")
+        instance, pin = where.split("/")
+        text = move_pin(text, instance, pin, target)
     os.makedirs(os.path.dirname(os.path.abspath(args.out)), exist_ok=True)
     with open(args.out, "w") as file:
         file.write(text)
@@ -306,6 +329,7 @@ def main():
     command.add_argument("--out", required=True)
     command.add_argument("--drop-unit")
     command.add_argument("--float-pin")
+    command.add_argument("--move-pin", help="INSTANCE/PIN=NET")
     args = parser.parse_args()
     if args.command == "synthetic":
         synthetic(args)
