@@ -56,6 +56,7 @@ PNR_UNMATCHED := \[WARNING STA-[0-9]+\].*(not found|matched nothing)
 EQUIV_DIR := $(shell readlink -f $(BUILD))/eqcheck
 R11_EQUIV_DIR := $(shell readlink -f $(BUILD))/r11/eqcheck
 R13_EQUIV_DIR := $(shell readlink -f $(BUILD))/r13/eqcheck
+R14_EQUIV_DIR := $(shell readlink -f $(BUILD))/r14/eqcheck
 FINAL_EQUIV_DIR := $(shell readlink -f $(BUILD))/eqcheck_final
 EQUIV_CLOCKS := core_clk, cfg_clk, qdr_rclk0, qdr_rclk1, rld_rclk0, rld_rclk1
 EQUIV_WALL := 3600
