@@ -1346,8 +1346,8 @@ only for a 0, because the scoreboard clears a counter three edges before the
 design does and never after it. Where no range moves in the window, the bit
 read narrows the ranges as in the model. A lane burst leaves its lane's
 ``UNEXP`` and ``OVFL`` open until they are read, since the scoreboard does
-not count burst words. The runs print how many reads they checked (155 in
-``registers``, 306 in all twelve).
+not count burst words. The runs print how many reads they checked (162 in
+``registers``, 313 in all twelve).
 
 .. list-table::
    :header-rows: 1
@@ -1401,6 +1401,26 @@ not count burst words. The runs print how many reads they checked (155 in
        ``cfg_clk`` edge after it ends. A lane reset with every counter at 0
        must leave ``ERR`` at 0. After new counts, every reset together must
        give ``ERR`` = 0 in the read held through it.
+   * - Lane reset in mid-traffic
+     - ``registers``
+     - At L 24 every counter is cleared, and ``ERR`` and ``ERRORS`` must
+       read 0. Traffic with no error runs through a lane reset of 20 core
+       cycles and for 80 cycles after it, so keys name the lane while it is
+       out and its words arrive after the reset ends. With the lane still
+       out, ``ERR`` must read 1, and ``ERRORS`` must show that lane's
+       ``MISS`` and ``UNEXP`` and no counter of another source. Its ``LATE``
+       may be set too, because words near the reset edge are left open.
+       ``ERR`` must still read 1 after the rejoin.
+   * - Core reset in mid-traffic
+     - ``registers``
+     - At L 120 every counter is cleared. Keys whose returns come 60 to 67
+       cycles later are offered for 150 cycles, stop for 70 and run again
+       for 24, when a ``core_rst_n`` reset of 20 core cycles falls. The gap
+       keeps every return in flight clear of the end of the reset, and the
+       testbench fails if a return is due at the pins before the first
+       ``cfg_clk`` edge after it. ``ERR`` must read 0 there. The returns
+       then arrive during RESET_WAIT, and after it ``ERR`` must read 1 with
+       ``ERRORS`` showing ``UNEXP`` counters alone.
 
 The sweep around the first event leaves out ``LATE`` and ``OVFL``. A late
 return also counts in ``MISS``, and a burst also counts in its lane's
@@ -1415,9 +1435,9 @@ source out, until the drain point at the end of RESET_WAIT. The reads during
 and just after a core reset therefore compare every field of ``STATUS``
 except those seven bits.
 
-The checks lengthen the ``registers`` run to 106 us of simulated time (99 us
+The checks lengthen the ``registers`` run to 107 us of simulated time (99 us
 in release 1.1) and the ``protocol`` run to 29 us (26 us), and their
-watchdogs grow by 8,000 and 3,000 cycles. The patched testbench passes all
+watchdogs grow by 10,000 and 3,000 cycles. The patched testbench passes all
 twelve runs on the release 1.4 RTL in the simulator and in Verilator. On the
 release 1.1 RTL, whose bit 15 reads 0, it fails eleven of them at the first
 ``STATUS`` read after an error. The ``workload`` run, with one ``STATUS``
@@ -1431,10 +1451,9 @@ Faults of the ERR logic
 a time, with the macro read check on. A fault is caught only when a run ends
 with the testbench's own ``BENCH FAIL``. The target writes a summary to
 ``build/r14/bench/faults.txt`` and fails unless every fault is caught. It
-took 32 s at four faults at a time, and 61 s with ``METAL_FAULT_JOBS=2``.
-``make signoff`` runs
-it, and CI runs ``make metal-bench-fault``, which takes ``LATE[3]`` out of the
-OR and must see the ``registers`` run fail with ``STATUS ERR with LATE[3]
+took 69 s for the 41 faults with ``METAL_FAULT_JOBS=2``. ``make signoff``
+runs it, and CI runs ``make metal-bench-fault``, which takes ``LATE[3]`` out
+of the OR and must see the ``registers`` run fail with ``STATUS ERR with LATE[3]
 alone nonzero: reads 0, expected 1``. That target itself failed as it must
 when it was given counter 99, which does not exist, and so left the design
 whole (the run passed), and when it was given counter 12, whose run reports
@@ -1495,18 +1514,38 @@ whole (the run passed), and when it was given counter 12, whose run reports
      - ``registers``
      - ``STATUS ERR of the read taken at edge 2606 reads 0, expected 1 from
        the counters``
+   * - ``ERR`` taken from the counters of the sources in service only
+     - ``registers``
+     - ``STATUS ERR with lane 1 out after a reset in mid-traffic: reads 0,
+       expected 1``
 
 The bit 0 fault survived the first form of the checks, whose reset steps
-counted a single parity error. They now count two, as above.
+counted a single parity error. They now count two, as above. The fault that
+leaves out the counters of sources that are out passed both runs before the
+two reset cases in mid-traffic were added, and only the lane reset case
+catches it.
+
+No fault of ``leq_csr.sv`` is known that only the core reset case catches.
+That case fails on ``ERR`` armed by a core reset only at the next event
+counted while ``req_ready`` is high, with ``STATUS ERR after RESET_WAIT of a
+core reset in mid-traffic: reads 0, expected 1``, but the core reset model
+case of the ``protocol`` run catches that fault as well, so it is not in the
+list. The first read after that reset failed as it must when a temporary
+copy of the testbench held ``ERR`` at 1 through it, and the check of the
+stimulus failed when another copy left out the gap in the keys.
 
 Results of release 1.4
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The figures come from these two commands on the patched sources, runs
-metal_bench_h and metal_mutants_h::
+metal_bench_h2 and metal_mutants_h::
 
-    signoff run signoff/leq_metal.toml --only lock,design,bench,coverage --out build/signoff/metal_bench_h
+    signoff run signoff/leq_metal.toml --only lock,design,bench,coverage --out build/signoff/metal_bench_h2
     signoff run signoff/leq_metal.toml --only mutants --out build/signoff/metal_mutants_h
+
+Run metal_bench_h2 has the two reset cases in mid-traffic. The mutants were
+not run again after them, so their figures are those of the testbench
+without these cases.
 
 .. list-table::
    :header-rows: 1
@@ -1536,7 +1575,7 @@ metal_bench_h and metal_mutants_h::
      - 18 of 20 (90%)
      - 70%
 
-The twelve runs took 18.2 s in Verilator. The survivors are mutants 29, 95
+The twelve runs took 19.3 s in Verilator. The survivors are mutants 29, 95
 and 107 at the same lines as in releases 1.0 and 1.1, answered under
 Surviving mutants. The draw has no mutant in the new lines of
 ``leq_csr.sv``, the ``any_error`` term and the ``STATUS`` read word. A second draw (``--seed 2``) has none there either, and its survivors

@@ -260,7 +260,7 @@
          check_register(counter_address(saturated[i]));
        end
      endtask
-@@ -3652,6 +3820,10 @@
+@@ -3652,6 +3820,12 @@
        errors_each_counter();
        errors_clear_sweep();
        errors_saturation();
@@ -268,10 +268,12 @@
 +      err_clear_down();
 +      err_clear_sweep();
 +      err_resets();
++      err_lane_reset_traffic();
++      err_core_reset_traffic();
        apply_settings(64, 6'h3F);
        check_registers();
      endtask
-@@ -3669,6 +3841,224 @@
+@@ -3669,6 +3843,346 @@
        check_register(8'h20);
      endtask
  
@@ -493,10 +495,132 @@
 +      check_registers();
 +    endtask
 +
++    // Counters of one kind or of one source, as ERRORS bits
++    function logic [27:0] kind_bits(int kind);
++      logic [27:0] bits;
++      bits = '0;
++      for (int s = 0; s < SOURCES; s++) bits[4 * s + kind] = 1'b1;
++      return bits;
++    endfunction
++
++    function logic [27:0] source_bit(int source, int kind);
++      return 28'(1) << (4 * source + kind);
++    endfunction
++
++    // Clear every error counter, and check that ERRORS and ERR read 0
++    task err_clear_all(string what);
++      for (int n = 0; n < ERROR_COUNTERS; n++) write_register(counter_address(n), random32());
++      expect_errors('0, what);
++      expect_err(0, what);
++    endtask
++
++    // A lane reset in mid-traffic with every counter at 0. Keys that name the lane while it is
++    // out count in its MISS, and its words after the reset ends count in its UNEXP.
++    task err_lane_reset_traffic();
++      int lane;
++      logic [31:0] errors;
++      logic [27:0] required;
++      logic [27:0] allowed;
++      lane = random_range(0, LANES - 1);
++      progress($sformatf("STATUS ERR after a lane %0d reset in mid-traffic, every counter 0 before it", lane));
++      apply_settings(24, 6'h3F);
++      err_clear_all("before a lane reset in mid-traffic");
++
++      // run traffic through the reset and for 80 cycles after it
++      mask_style = MASK_RANDOM;
++      set_mix(0, 0, 0, 0, 0, 0);
++      set_delays(2, 6, 2, 6);
++      run_traffic(100);
++      lane_reset(lane, RESET_MIN, random_phase());
++      cycles(80);
++
++      // check ERR and the lane's own counters while it is still out
++      expect_err(1, $sformatf("with lane %0d out after a reset in mid-traffic", lane));
++      read_register(8'h0C, errors);
++      required = source_bit(lane, MISS) | source_bit(lane, UNEXP);
++      allowed = required | source_bit(lane, LATE);
++      if ((errors[27:0] & required) != required || (errors[27:0] & ~allowed) != '0)
++        mismatch($sformatf("ERRORS with lane %0d out after a reset in mid-traffic: reads %h, expected %h, or %h with LATE",
++                           lane, errors, required, allowed));
++      progress($sformatf("STATUS ERR read 1 with lane %0d out, ERRORS %h", lane, errors));
++
++      // a rejoin clears no counter
++      rejoin();
++      wait_quiet();
++      expect_err(1, $sformatf("after lane %0d rejoins", lane));
++    endtask
++
++    // Edge at which the earliest return still queued can reach the pins
++    function int first_return_edge();
++      int first;
++      first = core_edge + RET_MAX;
++      for (int s = 0; s < SOURCES; s++) begin
++        int target;
++        if (return_size[s] == 0) continue;
++        target = s < LANES ? edge_floor(return_item[s][return_head[s]].target) :
++                             int'(return_item[s][return_head[s]].target);
++        if (target < first) first = target;
++      end
++      return first;
++    endfunction
++
++    // A core reset in mid-traffic with every counter at 0. The keys just before it leave their
++    // returns in flight, which arrive during RESET_WAIT and count in UNEXP. A gap in the keys
++    // keeps every return away from the first read after the reset, which must give ERR = 0.
++    task err_core_reset_traffic();
++      int ticket;
++      int after;
++      int first;
++      logic [31:0] value;
++      logic [31:0] errors;
++      bit taken;
++      progress("STATUS ERR across a core reset in mid-traffic, every counter 0 before it");
++      apply_settings(LATENCY_MAX, 6'h3F);
++      err_clear_all("before a core reset in mid-traffic");
++
++      // returns 60 cycles or more after their key, then a gap, then keys up to the reset
++      mask_style = MASK_RANDOM;
++      set_mix(0, 0, 0, 0, 0, 0);
++      set_delays(60, 64, 60, 64);
++      run_traffic(150);
++      traffic_on = 0;
++      cycles(70);
++      run_traffic(24);
++      ticket = reset_start(RESET_CORE, 0, RESET_MIN, random_phase());
++      wait (core_low);
++      traffic_on = 0;
++
++      // read STATUS at the first cfg_clk edge after the reset ends
++      after = edge_floor(core_fall_ps + cycles_ps(RESET_MIN)) + 1;
++      after += after % 2;
++      first = first_return_edge();
++      if (first <= after + 1)
++        mismatch($sformatf("testbench: a return reaches the pins at edge %0d, before the read at edge %0d", first,
++                           after));
++      read_at(8'h08, after, value, taken);
++      if (taken) check_status(value, STATUS_OPEN_IN_CORE_RESET);
++      if (taken && value[STATUS_ERR] !== 1'b0)
++        mismatch($sformatf("STATUS ERR at the first cfg_clk edge after a core reset in mid-traffic: reads %b, expected 0",
++                           value[STATUS_ERR]));
++      progress($sformatf("STATUS ERR read %b at edge %0d, the first return due at the pins at edge %0d",
++                         value[STATUS_ERR], after, first));
++
++      // after RESET_WAIT every return has counted in UNEXP
++      reset_wait(ticket);
++      settle();
++      wait_quiet();
++      expect_err(1, "after RESET_WAIT of a core reset in mid-traffic");
++      read_register(8'h0C, errors);
++      if (errors[27:0] == '0 || (errors[27:0] & ~kind_bits(UNEXP)) != '0)
++        mismatch($sformatf("ERRORS after RESET_WAIT of a core reset in mid-traffic: reads %h, expected UNEXP bits only",
++                           errors));
++      progress($sformatf("STATUS ERR read 1 after RESET_WAIT, ERRORS %h", errors));
++    endtask
++
      task wait_key(int seq);
        while (next_seq <= seq) cycles(1);
      endtask
-@@ -3884,12 +4274,12 @@
+@@ -3884,12 +4398,12 @@
    // ---------------------------------------------------------------------
    // Run
  
@@ -508,12 +632,12 @@
      case (name)
 -      "registers": return 85000;
 -      "protocol": return 17000;
-+      "registers": return 93000;
++      "registers": return 95000;
 +      "protocol": return 20000;
        default: return 0;
      endcase
    endfunction
-@@ -3957,6 +4347,8 @@
+@@ -3957,6 +4471,8 @@
               test_name, outcome_count[0], outcome_count[1], outcome_count[2], window_hits, window_misses);
      $display("%s: %0d lane words at the deadline (closest %0d ps before it), %0d at the late point (closest %0d ps after it)",
               test_name, sent_deadline, deadline_margin, sent_latepoint, latepoint_margin);

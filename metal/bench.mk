@@ -9,7 +9,8 @@ METAL_CSR := $(R14_SRC)/rtl/leq_csr.sv
 METAL_BENCH_FILES = $(BENCH_MODELS) $(R14_RTL_FILES) $(R14_SRC)/tb/leq_tb.sv $(R14_SRC)/tb/leq_macro_reads.sv
 
 # Faults of the ERR term and the STATUS read word, each a sed script on leq_csr.sv
-# left_out_N takes counter N out of the OR. The others act on every counter or on the bit itself.
+# left_out_N takes counter N out of the OR, and in_service_only takes out the counters of every
+# source that is out. The others act on every counter or on the bit itself.
 METAL_ERR_TERM := any_error || (counter\[n\] != '0)
 METAL_ERR_FIELD := applied_lat, any_error, 1'd0
 METAL_ERR_DECLARATION := ^  logic any_error;
@@ -33,9 +34,10 @@ metal_fault_cleared_by_cfg_reset := s/$(METAL_ERR_DECLARATION)/&\n  logic error_
 metal_fault_cleared_by_any_clear := s/$(METAL_ERR_DECLARATION)/&\n  logic error_armed;/; \
 	s/^  logic \[COUNTERS-1:0\] counter_event;/&\n\n  always_ff @(posedge core_clk) begin\n    error_armed <= !(|counter_clear) \&\& (error_armed || (|counter_event));\n  end/; \
 	s/$(METAL_ERR_FIELD)/applied_lat, any_error \&\& error_armed, 1'd0/
+metal_fault_in_service_only := s/$(METAL_ERR_TERM)/any_error || (counter[n] != '0 \&\& !src_out[n < 4 * SOURCES ? n \/ 4 : n - 4 * SOURCES])/
 
 METAL_FAULTS := $(addprefix left_out_,$(shell seq 0 27)) stuck_0 stuck_1 inverted bit_14 bit_23 all_nonzero bit_0_only \
-	saturated_dropped one_cycle_late held_to_core_reset cleared_by_cfg_reset cleared_by_any_clear
+	saturated_dropped one_cycle_late held_to_core_reset cleared_by_cfg_reset cleared_by_any_clear in_service_only
 METAL_FAULT_VERDICTS := $(addprefix $(METAL_FAULT_DIR)/,$(addsuffix .txt,$(METAL_FAULTS)))
 
 # The counter that the CI case leaves out, and the mismatch that it must give
