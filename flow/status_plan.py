@@ -330,7 +330,8 @@ def measured(args):
     for line in open(args.taps):
         if not line.startswith("through "):
             continue
-        _kind, tap, clock, arrival, slack, _required = line.split()
+        _kind, through, clock, arrival, slack, _required = line.split()
+        tap = through.split(">")[0]
         if tap not in predicted:
             raise CannotRun(f"the plan has no path from {tap}")
         plan = predicted.pop(tap)
@@ -359,14 +360,18 @@ def logic(args):
 
 
 def pins(args):
-    _change, _gates, loads, created, register, components, _masters, nets = build(args)
+    _change, gates, loads, created, register, components, _masters, nets = build(args)
     words = []
     for net in sorted(loads):
         if net not in created:
             driver, pin = driver_of(net, created, nets, components)
-            words += ["tap", f"{driver}/{pin}"]
-    if args.through:
-        words = [word if word != "tap" else "through" for word in words]
+            if args.through:
+                # Name the new cell's input too, so that the path is the change's and not an older one
+                for cell, load in loads[net]:
+                    if cell in gates:
+                        words += ["through", f"{driver}/{pin}>{cell}/{load}"]
+            else:
+                words += ["tap", f"{driver}/{pin}"]
     words += ["end", f"{register[0]}/{register[1]}"]
     print(" ".join(words))
 

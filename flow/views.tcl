@@ -57,12 +57,12 @@ foreach net [[ord::get_db_block] getNets] {
 }
 # Name the spares that a metal change has joined to the function, whose outputs have loads
 set used_cells {}
-foreach name $kept_cells {
-    foreach iterm [[[ord::get_db_block] findInst $name] getITerms] {
+foreach cell $kept_cells {
+    foreach iterm [[[ord::get_db_block] findInst $cell] getITerms] {
         set net [$iterm getNet]
         if {![$iterm isOutputSignal] || $net eq "NULL"} continue
         if {[llength [$net getITerms]] > 1 || [llength [$net getBTerms]]} {
-            lappend used_cells $name
+            lappend used_cells $cell
         }
     }
 }

@@ -21,7 +21,7 @@ set report [open $::env(OWN_REPORT) w]
 puts $report "# kind pin clock arrival_ps slack_ps required_ps, $layout ($layout_stage), [join $corners {, }]"
 set count 0
 foreach {kind name} $::env(OWN_PINS) {
-    set pin [get_pins $name]
+    set pin [get_pins [lindex [split $name ">"] 0]]
     if {$kind eq "end"} {
         foreach clock [all_clocks] {
             set path_end [lindex [find_timing_paths -from $clock -to $pin -path_delay max] 0]
@@ -31,7 +31,8 @@ foreach {kind name} $::env(OWN_PINS) {
             }
         }
     } elseif {$kind eq "through"} {
-        set path_end [lindex [find_timing_paths -through $pin -to [get_pins $::env(OWN_END)] -path_delay max] 0]
+        set through [lmap part [split $name ">"] {list -through [get_pins $part]}]
+        set path_end [lindex [find_timing_paths {*}[join $through] -to [get_pins $::env(OWN_END)] -path_delay max] 0]
         if {$path_end eq ""} {
             puts "check: FAIL no path through $name to $::env(OWN_END)"
             exit 2
