@@ -756,6 +756,12 @@ above the distance of the cell's unit. It also reports how many complete
 groups lie within that distance of each cell, which bounds the largest fix
 that one place can take.
 
+The release 1.4 change, the first routed fix from the pool, checked this
+model: one spare came within 15 ps of the measured figure, and chains of
+three to five came out 16 to 79 ps faster than predicted, since the model
+charges a wire between two spares twice (Release 1.4, Measured against
+predicted). A chain should price each such wire once.
+
 Note that a fix on a path below its unit's 5th percentile cannot take an
 AND5 at the full distance. The slot state's tightest paths (63 to 179 ps) and
 the register block's (100 to 144 ps) then need a nearer group, a faster kind
@@ -1113,7 +1119,37 @@ that would no longer be a metal-only change.
 Measured against predicted
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-This part is filled from the routed release 1.4 layout.
+``make metal-measured`` times every path of the change on the routed
+release 1.4 layout with the project's own extraction, at SS in ``func``,
+through the tap and the first new cell that it feeds, and sets the figures
+beside the prediction (run records, Status measured):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Paths
+     - Stages
+     - Measured minus predicted arrival
+   * - counters through ``spare_g22`` or ``spare_g11``
+     - 4 or 5, one wire of 21 to 25 um
+     - -79.0 to -56.3 ps
+   * - counters through ``spare_g21`` alone
+     - 3 or 4
+     - -46.9 to -15.9 ps
+   * - release 1.3 data of bit 15
+     - 1 (the AO21)
+     - -7.4 ps
+   * - read decode, from ``cfg_clk``
+     - 1 or 2
+     - -14.6 to +10.7 ps
+
+The worst path, from ``errors_zero_20``, has 237.4 ps of slack against a
+prediction of 167.7 ps. The model is therefore right for one spare and
+pessimistic for a chain, by up to 79 ps (20%) over five stages. Priced stage
+by stage, it charges every wire between two spares to both of them, as the
+wire out of the first and as the wire into the second. The Reach section
+stands for a fix of one spare. For a chain, a later fix should price each
+wire between two spares once.
 
 RTL freeze
 ----------

@@ -56,11 +56,12 @@ foreach net [[ord::get_db_block] getNets] {
     }
 }
 # Name the spares that a metal change has joined to the function, whose outputs have loads
+# The low ties drive their groups' own tie nets, which are no part of the function.
 set used_cells {}
 foreach cell $kept_cells {
     foreach iterm [[[ord::get_db_block] findInst $cell] getITerms] {
         set net [$iterm getNet]
-        if {![$iterm isOutputSignal] || $net eq "NULL"} continue
+        if {![$iterm isOutputSignal] || $net eq "NULL" || [string match spare_g* [$net getName]]} continue
         if {[llength [$net getITerms]] > 1 || [llength [$net getBTerms]]} {
             lappend used_cells $cell
         }
