@@ -521,7 +521,8 @@ Finding the spares
 Every cell of the pool is named ``spare_gNN_KIND`` (group ``NN`` from 00 to
 37), and the tie nets ``spare_gNN_low_a`` and ``spare_gNN_low_b``, so
 ``get_cells spare_g*`` finds the pool and ``get_cells spare_g07_*`` one
-group. The block's database marks every spare cell and tie net
+group. From release 1.4, 21 of these cells carry the function (STATUS bit
+15 in metal, below). The block's database marks every spare cell and tie net
 ``dont_touch``, and both written constraint files of the views end with
 ``set_dont_touch`` on all of them by name, so that a chip flow that reads
 the block's netlist with its constraints keeps them.
@@ -570,6 +571,92 @@ reads them back and checks that both constraint files keep the whole pool.
 Release 1.3 changes no port, pin, outline, obstruction or clock tree, so its
 abstract is release 1.1's byte for byte (``make spare-abstract``), and your
 chip swaps it in without a new floorplan. The netlist holds the pool.
+
+STATUS bit 15 in metal (release 1.4)
+------------------------------------
+
+Release 1.4 is release 1.3 with ``STATUS`` bit 15 (``ERR``), made from 21 of
+its spare cells by new metal and vias alone. Its ports, pins, outline, clock
+trees, timing budgets and every base layer are release 1.3's, so everything
+above holds for it, and it differs from release 1.3 at the registers in one
+bit:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Releases 1.0 to 1.3
+     - Release 1.4
+   * - ``STATUS`` bit 15 (``ERR``)
+     - reads 0
+     - 1 when a read of ``ERRORS`` at the same edge would return a nonzero
+       value (Interface of the latency equalizer, *ERR, from release 1.4*)
+
+Software that polls ``STATUS`` for a pending change then learns from the same
+access whether any error counter has counted. The block has no release
+field, so software cannot tell a release 1.3 part, whose bit 15 reads 0, from
+a release 1.4 part with no error. Take the release from the chip's own
+identification, and use ``ERR`` only on release 1.4. ``ERRORS`` is valid
+from release 1.1.
+
+Masks
+~~~~~
+
+The change needs new masks for M2, M3, M4, V1, V2 and V3 only. Every other
+GDS layer, M1 and the base layers included, is release 1.3's, as the mask
+list that ``make metal-masks`` generates from both releases' GDS shows (run
+records, Release 1.4 mask list). A chip built with release 1.3 takes release
+1.4 by those six masks.
+
+Spare cells in use
+~~~~~~~~~~~~~~~~~~
+
+The change takes these cells of three groups of the register block, which
+now carry the function:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Cells in use
+   * - ``spare_g21``
+     - ``and5``, ``and4``, ``and2``, ``ao21``, ``ao22``, ``nor2``, ``nor3``,
+       ``inv_a``, ``inv_b``, ``inv_c``
+   * - ``spare_g22``
+     - ``and5``, ``and4``, ``and2``, ``ao21``, ``ao22``, ``nor2``, ``inv_a``,
+       ``inv_b``
+   * - ``spare_g11``
+     - ``and5``, ``and4``, ``and2``
+
+They keep their names and their ``dont_touch``, so that no chip step
+resizes or removes them, and both written constraint files of the views
+list them on a line of their own (``# Spare cells in use by the function``).
+``get_cells spare_g*`` still finds them: never take a cell from that list
+for another change. Some of their inputs stay on the group's low tie
+(``B`` of ``spare_g22_ao21``, ``B1`` and ``B2`` of both ``ao22`` cells),
+which the function needs, so leave those ties as they are too. The run
+record Spare cell list of release 1.4 marks every cell in use.
+
+What remains of the pool
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+35 of the 38 groups stay complete, and the other 36 cells of the three
+spent groups, their ties included, stay as release 1.3 has them. Every unit but the register block
+keeps its reach. In the register block, the farthest cell lies 23.54 um from
+a complete group, against 20 um before, and 492 of its 3,842 cells lie beyond
+20 um. A fix there must be timed with the longer wire or take the cells left
+in the spent groups (Plan of the latency equalizer, Release 1.4, The pool
+after the change).
+
+Views
+~~~~~
+
+``make views`` writes release 1.4's views into ``build/flow/views_r14``.
+Its abstract is release 1.3's byte for byte (``make metal-abstract``), so your
+chip swaps it in without a new floorplan, and ``make metal-views-check``
+reads the views back and checks that both constraint files keep the whole
+pool and name exactly the spares in use. The timing models and the netlist
+carry the change.
 
 What was not analyzed
 ---------------------
