@@ -186,8 +186,8 @@ $(FLOW_DIR)/final_r14.png: $(R14_RESULTS)/6_final.gds flow/picture.tcl $(STATUS_
 	test -f $@
 
 # Every slack of release 1.4 within 2 ps of release 1.3's and every other figure within 2%, but
-# those that the change moves by design
-METAL_MOVED := nets_rerouted
+# the change's own counts, which each release takes from its own start
+METAL_MOVED := cells_added,nets_rerouted
 
 metal-compare:
 	python3 scripts/release_compare.py --before $(R13_SIGNOFF_OUT)/report.json --after $(R14_SIGNOFF_OUT)/report.json \

@@ -41,6 +41,20 @@ leq_eco,setup_slack_ns,0.062959
 leq_eco,synth_cells,27175
 leq_eco,timed_endpoints,43626
 leq_eco,wire_length_um,285464
+leq_metal,bench_mkeys_per_s,1066.67
+leq_metal,cell_area_um2,6151.7
+leq_metal,core_area_um2,21504
+leq_metal,die_area_um2,22824.4
+leq_metal,excepted_endpoints,1900
+leq_metal,exceptions,18
+leq_metal,hold_slack_ns,0.002775
+leq_metal,max_delays_ns,1.5
+leq_metal,period_ns,0.9375
+leq_metal,power_mw,108.778
+leq_metal,setup_slack_ns,0.062959
+leq_metal,synth_cells,27126
+leq_metal,timed_endpoints,43626
+leq_metal,wire_length_um,286393
 leq_spare,bench_mkeys_per_s,1066.67
 leq_spare,cell_area_um2,6151.7
 leq_spare,core_area_um2,21504
