@@ -1584,6 +1584,55 @@ draw. Draws 3 and 4, run for review as well, have no mutant in the new lines,
 and their survivors lie in release 1.0 logic. The faults above stand in for mutants of the new lines, since they hold
 each bit of that logic stuck, inverted, moved or delayed.
 
+The layout of release 1.4 has checks of its own, in ``make metal-checks``,
+each seen to fail once on a bad input:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Check
+     - What it holds
+     - Bad input
+   * - ``make metal-plan``
+     - the change's logic from the cells' truth tables (the AND of the 28
+       zero nets, and the register's new data in all 128 cases), and the
+       committed plan figures equal to those of the release 1.3 layout
+     - the taps of address bits 2 and 3 swapped (``make
+       metal-plan-selftest``)
+   * - ``make metal-check``
+     - the pool check with the change's 21 cells taken by name: each of
+       their pins on the net that the change gives it, every other spare
+       tied with an open output, and the reach of the 35 complete groups
+       reported by unit
+     - an input of ``spare_g21_xor2``, which the change does not name,
+       moved onto a net of the change (``make metal-check-selftest``)
+   * - ``make metal-masks``
+     - the GDS layers that differ from release 1.3's, which must be metal or
+       via layers that the plan opens (M1 to M4, V1 to V3)
+     - release 1.3 against release 1.1, whose pool is new base layers (``make
+       metal-masks-selftest``)
+   * - ``make metal-views-check``
+     - both written constraint files keep the whole pool ``dont_touch`` and
+       name exactly the change's cells as in use
+     - release 1.3's constraints, which name none (``make
+       metal-views-selftest``)
+   * - ``make metal-abstract``
+     - the abstract equal to release 1.3's, byte for byte
+     - one pin shape moved (``make metal-abstract-selftest``)
+   * - ``make metal-equiv``
+     - the final netlist equal to the release 1.4 RTL
+     - none: the verdict is the equivalence checker's
+   * - ``make metal-compare``
+     - every slack group within 2 ps of release 1.3's and every other
+       figure within 2%
+     - the comparison script's case of release 1.3 (``make
+       spare-compare-selftest``)
+   * - ``make metal-measured``
+     - each path of the change timed through its tap and first new cell,
+       beside the plan's prediction
+     - none: a record, not a check
+
 Either-way windows
 ------------------
 
