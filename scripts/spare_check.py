@@ -389,6 +389,7 @@ def check(args, report):
 
     # Check the tie of every spare input
     inputs = 0
+    joined_inputs = 0
     for group, present in sorted(found_groups.items()):
         for kind, entry in kinds.items():
             if kind not in present:
@@ -398,6 +399,7 @@ def check(args, report):
                 inputs += 1
                 net = pin_net.get((name, pin))
                 if pin in used.get(name, {}):
+                    joined_inputs += 1
                     if net != used[name][pin]:
                         misses.append(f"MISS change {name}/{pin} is on {net}, the change joins it to {used[name][pin]}")
                     continue
@@ -487,7 +489,8 @@ def check(args, report):
             misses.append(f"MISS tie wiring {net} is {length:.2f} um long, limit {TIE_LENGTH_UM:.1f} um")
     say(f"longest tie net {longest_net} {longest:.2f} um, highest tie layer {highest}")
 
-    report.append(f"Spare inputs on their ties: {inputs} inputs, {len(tie_nets)} tie nets")
+    report.append(f"Spare inputs on their ties: {inputs - joined_inputs} inputs, {len(tie_nets)} tie nets"
+                  + (f", besides the {joined_inputs} inputs that the change joins" if joined_inputs else ""))
     taken = len([cell for cell in used if cell.startswith("spare_")])
     report.append(f"Open spare outputs: {open_outputs} of {len(outputs) * len(found_groups) - taken}"
                   + (f", besides the {taken} cells of the change" if taken else ""))
