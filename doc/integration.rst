@@ -605,7 +605,7 @@ Masks
 The change needs new masks for M2, M3, M4, V1, V2 and V3 only. Every other
 GDS layer, M1 and the base layers included, is release 1.3's, as the mask
 list that ``make metal-masks`` generates from both releases' GDS shows (run
-records, Release 1.4 mask list). A chip built with release 1.3 takes release
+records, Mask list). A chip built with release 1.3 takes release
 1.4 by those six masks.
 
 Spare cells in use
