@@ -237,7 +237,8 @@ $(FLOW_DIR)/units.png: $(ECO_RESULTS)/6_final.gds flow/unit_picture.py
 # Release 1.1 is the ECO of release 1.0, release 1.3 adds spare cells to release 1.1's layout and
 # release 1.4 reconnects some of them, so one build gives all four. The depth-4 part is built
 # beside them with threads of its own. Once every layout is built, three lanes run side by side,
-# each with its own log: releases 1.0 and 1.1, releases 1.3 and 1.4, and the depth-4 part.
+# each with its own log: releases 1.0 and 1.1, releases 1.3 and 1.4, and the depth-4 part. The
+# comparison of release 1.3 with release 1.1 reads both lanes' reports, so it runs after them.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the main figures; the
 # lanes then run one after the other, since each recording run rewrites that file.
 SIGNOFF_OUT := build/signoff/$(TOP)
@@ -295,6 +296,8 @@ signoff:
 		echo "signoff: $$lane: exit status $$(cat $(SIGNOFF_LOG)/$$lane.status)"; \
 		[ "$$(cat $(SIGNOFF_LOG)/$$lane.status)" = 0 ] || status=1; \
 	done; \
+	echo "signoff: release 1.3 against release 1.1"; \
+	$(MAKE) spare-compare spare-compare-selftest || status=1; \
 	echo "signoff: release 1.4, release bars"; \
 	signoff run $(R14_CONFIG) --release --out build/signoff/release_metal || status=1; \
 	echo "signoff: exit status $$status"; \

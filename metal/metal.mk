@@ -123,19 +123,22 @@ metal-check-selftest: $(R14_RESULTS)/6_final.gds
 		--report $(R14_SELFTEST)/unnamed.txt,$(R14_SELFTEST)/unnamed.txt,MISS tie spare_g21_xor2/A is on u_csr.status_zero)
 
 # GDS layers that differ between releases 1.3 and 1.4, the change's mask list
+# The layers that the plan opens are given without commas, which a make call would split.
+METAL_OPEN_LAYERS := M1 V1 M2 V2 M3 V3 M4
+METAL_MASK_LIST = $(SPARE_PYTHON) scripts/mask_list.py --layers $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
+	$(foreach layer,$(METAL_OPEN_LAYERS),--allowed $(layer))
+
 metal-masks: $(R14_RESULTS)/6_final.gds
 	@mkdir -p $(R14)/masks
-	$(SPARE_PYTHON) scripts/mask_list.py --before $(R13_RESULTS)/6_final.gds --after $(R14_RESULTS)/6_final.gds \
-		--layers $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt --allowed M1,V1,M2,V2,M3,V3,M4 \
+	$(METAL_MASK_LIST) --before $(R13_RESULTS)/6_final.gds --after $(R14_RESULTS)/6_final.gds \
 		--run $(FIGURES_RUN) --out $(R14)/masks/mask_list.rst
 
 # The mask list of release 1.3 against release 1.1, which adds cells, where it must fail
 metal-masks-selftest: $(R14_RESULTS)/6_final.gds
 	@mkdir -p $(R14)/masks
 	@echo "selftest: mask list of release 1.3 against release 1.1, whose pool is new base layers"
-	@$(call spare_expect_miss,$(SPARE_PYTHON) scripts/mask_list.py --before $(R11_RESULTS)/6_final.gds \
-		--after $(R13_RESULTS)/6_final.gds --layers $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
-		--allowed M1,V1,M2,V2,M3,V3,M4 --run selftest --out $(R14)/masks/selftest.rst,$(R14)/masks/selftest.rst,MISS)
+	@$(call spare_expect_miss,$(METAL_MASK_LIST) --before $(R11_RESULTS)/6_final.gds \
+		--after $(R13_RESULTS)/6_final.gds --run selftest --out $(R14)/masks/selftest.rst,$(R14)/masks/selftest.rst,MISS Gate drawing (7/0) differs)
 
 # Hand-off views of release 1.4, whose abstract must equal release 1.3's
 views: $(R14_VIEWS)/$(TOP).gds

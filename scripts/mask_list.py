@@ -53,14 +53,14 @@ def main():
     parser.add_argument("--before", required=True)
     parser.add_argument("--after", required=True)
     parser.add_argument("--layers", required=True, help="the kit's KLayout technology or layer properties")
-    parser.add_argument("--allowed", required=True, help="mask layers that may differ, comma-separated")
+    parser.add_argument("--allowed", required=True, action="append", help="a mask layer that may differ, once each")
     parser.add_argument("--run", default="unnamed")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
     if os.path.exists(args.out):
         os.remove(args.out)
 
-    allowed = set(args.allowed.split(","))
+    allowed = set(args.allowed)
     try:
         properties = args.layers if args.layers.endswith(".lyp") else os.path.splitext(args.layers)[0] + ".lyp"
         names = layer_names(properties)

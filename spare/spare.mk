@@ -249,6 +249,8 @@ spare-compare-selftest:
 	@echo "selftest: the comparison failed on the slower setup, as expected"
 
 # Everything that make signoff checks on release 1.3 after its sign-off run
+# The comparison with release 1.1 needs both sign-off reports, so make signoff runs it once
+# every release is signed off.
 spare-checks:
 	status=0; \
 	$(MAKE) spare-plan || status=1; \
@@ -258,7 +260,6 @@ spare-checks:
 	$(MAKE) spare-phase-drift || status=1; \
 	$(MAKE) spare-views-check spare-abstract spare-abstract-selftest || status=1; \
 	$(MAKE) spare-equiv || status=1; \
-	$(MAKE) spare-compare spare-compare-selftest || status=1; \
 	exit $$status
 
 # Sign-off figures of releases 1.1 and 1.3 side by side, from one make signoff
