@@ -1,13 +1,13 @@
 Status bit 15 in metal
 ======================
 
-Run L22 built release 1.4 as a stage of ``make signoff``, on the routed
+Run L23 built release 1.4 as a stage of ``make signoff``, on the routed
 release 1.3 layout that the same run had just built and signed off. The plan
 and its review are in Plan of the latency equalizer, section Release 1.4,
 and design review rows X1 to X10. Before it, the same stage ran once in the
 build folder on run L21's release 1.3 layout (S14-T1), after the review, and
 its sign-off was repeated with ``--record`` (S14-T2). Both gave the layout
-that run L22 rebuilt, net for net.
+that run L23 rebuilt, net for net.
 
 .. image:: layout_r14.png
    :width: 600
@@ -35,7 +35,7 @@ five more.
 .. list-table::
    :header-rows: 1
 
-   * - Figure (sign-off ``frozen``, run L22)
+   * - Figure (sign-off ``frozen``, run L23)
      - Plan
      - Measured
      - Goal
