@@ -397,7 +397,10 @@ runs with.
    * - L23
      - all five releases: ``make signoff`` from a clean checkout of
        e906ca9, which release 1.4 is, then ``--release`` of release 1.4
-     - L23RESULT
+     - all five to GDS and views, sign-off PASS on each, every own check,
+       release of 1.4; exit status 0 in 113 minutes. A first start from
+       2da3bf5 was stopped in its build, when the committed plan figures
+       were found older than their generator's titled form
      - +63.0 (1.0, 1.1, 1.3, 1.4), +33.5 (1.2), sign-off
      - 0
      - +3.0 / +2.8 / +2.3 / +2.8 / +2.8 shift at FF (1.0 / 1.1 / 1.2 /

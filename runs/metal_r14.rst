@@ -127,7 +127,15 @@ no tie of spare_g21 drives``.
 Sign-off
 --------
 
-SIGNOFF14
+``signoff run signoff/leq_metal.toml`` in run L23 gave SIGNOFF PASS with 30
+checks passed: ``frozen`` 20 of 20 against release 1.3's final layout,
+``goals`` 7 of 7, ``record`` 16 of 16 against the rows of S14-T2, and
+``equiv`` proving the final netlist equal to the resynthesised release 1.4
+RTL. The release run on the same layout passed too, with the release flag
+set (run records, Release runs). ``make metal-equiv`` proved the final
+netlist EQUIVALENT to the release 1.4 RTL, and ``make metal-compare`` found
+every slack group within 0.3 ps of release 1.3's and every other figure
+within 2%, but the counts that each release takes from its own start.
 
 What was not checked
 --------------------

@@ -1,6 +1,48 @@
 Release runs
 ============
 
+Release 1.4
+-----------
+
+Release 1.4, ``STATUS`` bit 15 in metal, is commit e906ca9. ``make signoff``
+(run L23, see the final sign-off record) built and signed off all five
+releases in a clean checkout of that commit, with the specification's limits
+beside it, and then ran the release bars of release 1.4's configuration on
+the same layout and build folder, as its last step::
+
+    signoff run signoff/leq_metal.toml --release --out build/signoff/release_metal
+
+It gave SIGNOFF PASS with 30 checks passed, with the release flag set in its report
+(``release_L23.txt``). ``record`` passed all 16 of its items against the rows
+of run S14-T2, whose layout L23 rebuilt. ``frozen`` passed its 20 items
+against release 1.3's final layout, and ``goals`` its 7. ``signoff/pending``
+was empty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Result
+   * - sign-off command, ``--release``
+     - SIGNOFF PASS, 30 passed; not applicable: antenna, rebuilt, levels,
+       faults
+   * - ``goals``
+     - 7 of 7: 1,066.7 Mkeys/s (at least 1,066.6), die at most the locked
+       22,825 um2, ``cells_added``, ``cells_removed``, ``cells_resized`` and
+       ``cells_moved`` 0 (at most 0), ``nets_rerouted`` 64 (at most 120)
+   * - ``frozen``
+     - 20 of 20: ports, pins, pin order, outline, clock tree, placement, base
+       layers, and layers V0 and V4 to Pad unchanged
+   * - ``record``
+     - 16 of 16 items, every main figure within 2% of ``signoff.csv``
+   * - own checks on the same layout (in ``make signoff``)
+     - ``own-clocks``, ``own-gray``, ``own-cells``, ``own-scan`` and
+       ``own-reset`` pass; the plan's logic and figures, the pool check, the
+       mask list (M2, M3, M4, V1, V2, V3), the views read-back with the 21
+       spares in use named, the abstract comparison, the final netlist's
+       proof, the comparison with release 1.3, the measured paths and the 41
+       faults pass
+
 Release 1.3
 -----------
 

@@ -1,6 +1,88 @@
 Final sign-off
 ==============
 
+Run L23 signs off all five releases. It was built from a clean checkout of
+commit e906ca9, with an empty build folder and the specification's limits
+beside the checkout, by one command::
+
+    make signoff
+
+That built release 1.0 to GDS with its views and pictures, release 1.1's ECO
+on it, release 1.3's spare pool on release 1.1's routed layout and release
+1.4's metal change on release 1.3's, and beside them the depth-4 part
+(release 1.2) from its own synthesis to GDS, views and pictures on 6 threads
+of its own. It then ran three lanes side by side, each with its own log:
+releases 1.0 and 1.1, releases 1.3 and 1.4, and the depth-4 part, each with
+the sign-off command (``record`` compared with ``signoff.csv``), the
+project's own checks, the views read-back and the release's own checks.
+Once the lanes had joined, it compared release 1.3 with release 1.1, and
+last it ran the release bars on release 1.4. It took 113 minutes and ended
+with exit status 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Sign-off command
+     - Own checks, views
+   * - release 1.0, ``signoff/leq.toml``
+     - SIGNOFF PASS, 29 passed, ``lock`` and ``record`` compared
+     - ``own-clocks``, ``own-gray``, ``own-cells``, ``own-scan``,
+       ``own-reset`` and ``views-check`` pass
+   * - release 1.1, ``signoff/leq_eco.toml``
+     - SIGNOFF PASS, 30 passed, ``frozen`` against the 1.0 layout
+     - the same checks on the ECO's layout pass, and ``eco-abstract``
+   * - release 1.2, ``signoff/leq_d4.toml``
+     - SIGNOFF PASS, 29 passed, goal ``die_area_um2`` at 20,660 um2 among
+       them
+     - the same checks on the part's layout pass, and ``equiv-final``
+       (EQUIVALENT), ``d4-depth``, ``d4-drop-wait`` and its self-test
+   * - release 1.3, ``signoff/leq_spare.toml``
+     - SIGNOFF PASS, 30 passed, ``frozen`` against the 1.1 layout with its
+       goals (``cells_added`` 684 of at most 722, ``nets_rerouted`` 111 of at
+       most 456)
+     - the same checks on the pool's layout pass, and ``spare-plan``,
+       ``spare-check`` with its cases and self-test, the clock, scan,
+       dont_touch and abstract self-tests, ``spare-phase-drift``,
+       ``spare-abstract``, ``spare-equiv`` (EQUIVALENT) and, after the
+       lanes, ``spare-compare`` with its self-test
+   * - release 1.4, ``signoff/leq_metal.toml``
+     - SIGNOFF PASS, 30 passed, ``frozen`` 20 of 20 against the 1.3 layout
+       (``base_layers`` and layers V0, V4 to Pad among them), goals 7 of 7
+       (cells added, removed, resized and moved 0, ``nets_rerouted`` 64 of
+       at most 120)
+     - the same checks on the change's layout pass, and ``metal-plan`` with
+       its self-test, ``metal-check`` with its self-test, ``metal-masks``
+       (M2, M3, M4, V1, V2, V3) with its self-test, ``metal-views-check``
+       and ``metal-abstract`` with their self-tests, ``metal-equiv``
+       (EQUIVALENT), ``metal-compare``, ``metal-measured`` and
+       ``metal-faults`` (41 of 41)
+   * - release 1.4, ``--release``
+     - SIGNOFF PASS, 30 passed, with the release flag set; ``record`` 16 of
+       16
+     - 
+
+The command's output is in ``signoff_L23.txt``. Each release's figures were
+compared with the record and passed; release 1.4's with the rows of its
+development run S14-T2, whose layout L23 rebuilt. The final DEFs of all five
+releases equal run L22's, and those of releases 1.0 to 1.3 run L21's. Every
+slack group of release 1.4 is within 0.3 ps of release 1.3's in the same
+run. Release 1.4 against release 1.3, figure by figure, is in Sign-off
+figures of releases 1.3 and 1.4 (``release_figures_r14.rst``), and the change
+itself in Status bit 15 in metal (``metal_r14.rst``).
+
+Run L22, from commit baa40f3, built the same five layouts and gave SIGNOFF
+PASS on every configuration and on release 1.4's release bars, but ended with
+exit status 1: two of the project's own checks failed for reasons of their
+own. The comparison of release 1.3 with release 1.1 ran in the 1.3 lane while
+the 1.1 lane's sign-off had emptied its report folder, and the mask list's
+bad-input case passed its layers through a make call as a comma-separated
+list, which make split. Commit 2da3bf5 moved the comparison after the lanes
+and gave the mask list one ``--allowed`` per layer.
+
+Release 1.3, run L21
+--------------------
+
 Run L21 signs off all four releases. It was built from a clean checkout of
 commit 538fd00, with an empty build folder and the specification's limits
 beside the checkout, by one command::

@@ -72,3 +72,12 @@ its 35,831 placed cells of the function (run L21). The sign-off command counts
 38 high ties, which connect to nothing, are not counted as added. The pool is
 not design size: none of its cells takes part in the function until a metal
 fix joins it.
+
+Release 1.4
+-----------
+
+Release 1.4 adds no cell. Its layout holds release 1.3's 36,553 placed cells,
+of which 21 spares now carry ``STATUS`` bit 15 (run L23). Synthesis of the
+release 1.4 RTL, the sign-off reference of its netlist, gives 27,126 cells
+against 27,175 for release 1.1's RTL. The layout does not follow that
+synthesis, since the change is made from spares.
