@@ -40,8 +40,10 @@ $(NETLIST): $(RTL_FILES) $(SDC_FUNC) tools/synth.tcl
 	$(call synthesize,$(RTL_FILES),$(SYNTH_DIR))
 
 # Stock layout flow on the place-and-route tool
+# A part with settings of its own names its configuration, which includes release 1.0's.
+FLOW_CONFIG ?= $(CURDIR)/flow/config.mk
 FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_DIR) \
+	DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(FLOW_DIR) \
 	LEQ_ROOT=$(CURDIR) LEQ_NETLIST=$(NETLIST) LEQ_PLAN=$(PLAN_DIR) LEQ_SDC=$(abspath $(SDC_FUNC)) \
 	OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(THREADS) DONT_USE_CELLS="$(FLOW_DONT_USE)" \
 	-o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
