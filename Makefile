@@ -136,7 +136,7 @@ $(STAMPS)/%.sha: FORCE
 	@sha256sum $(filter-out FORCE,$^) > $@.$$$$; \
 	if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
 
-PLACE_INPUTS := $(NETLIST) $(SDC_FUNC) flow/config.mk flow/floorplan.py flow/pins.tcl flow/macros.tcl \
+PLACE_INPUTS := $(NETLIST) $(SDC_FUNC) flow/config.mk $(filter-out $(CURDIR)/flow/config.mk,$(FLOW_CONFIG)) flow/floorplan.py flow/pins.tcl flow/macros.tcl \
 	flow/pdn.tcl flow/scan_swap.tcl flow/scan_stitch.tcl flow/gray_groups.tcl
 CTS_INPUTS := flow/cts_prepare.tcl flow/cts_finish.tcl constraints/layout.sdc
 FINAL_INPUTS := flow/final.tcl
@@ -314,3 +314,4 @@ include spare/spare.mk
 include metal/metal.mk
 include metal/bench.mk
 include d4/d4.mk
+include compact/compact.mk

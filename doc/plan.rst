@@ -1151,6 +1151,151 @@ wire out of the first and as the wire into the second. The Reach section
 stands for a fix of one spare. For a chain, a later fix should price each
 wire between two spares once.
 
+Release 1.5: the compact part
+-----------------------------
+
+Release 1.5 is release 1.4's function at the largest buffer depth (8), laid
+out afresh from its RTL on the smallest outline that meets every target.
+Two blocks sit on every chip, and the outline of releases 1.0, 1.1, 1.3 and
+1.4 comes from the specification's starting utilization of 54%, which leaves
+about half of the core to routing and fill. The part's goal is a die of at
+most 18,260 um2, 80% of release 1.1's 22,824 um2. It departs from the
+starting utilization by design. Every other target is the specification's.
+
+Sources
+~~~~~~~
+
+The part's sources are the 1.0 files with release 1.1's patches and release
+1.4's ``STATUS`` patches on top (``eco/rtl.patch``, ``eco/model.patch``,
+``eco/tb.patch``, ``eco/status_rtl.patch``, ``eco/status_model.patch``,
+``eco/status_tb.patch``), applied in ``build/compact/src`` by ``make
+compact-sources``. ``EB_DEPTH`` stays at the top's default of 8.
+``STATUS`` bit 15 comes from synthesis here. The bench is release 1.4's,
+with every run of release 1.4's design file.
+
+What limits the outline
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The synthesis of the part gives 27,145 cells, 4,605 um2 of logic and 10,136
+flops. The scan twins add 739 um2, and with the 15% that placement adds the
+placed estimate is 6,145 um2. With 85 um2 of taps and the 5,337 um2 of the
+19 macros, the part needs 11,567 um2 of core.
+
+The largest core of 1.6:1 whose die (with the 2.16 um margin) stays within
+18,260 um2 is 103.32 um high. On the row grid that gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.5
+     - Release 1.1
+   * - die
+     - 169.344 x 107.46 um (18,198 um2, 79.7%)
+     - 189.54 x 120.42 um (22,824 um2)
+   * - core
+     - 165.024 x 103.14 um (17,020 um2), aspect 1.600
+     - 185.22 x 116.10 um (21,504 um2), aspect 1.595
+   * - estimated utilization
+     - 68.0%
+     - 53.8%
+
+The logic then fills 55% of the core that the macros and their halos leave,
+against 38% at release 1.1. The outline is set by these items, each checked
+before the first layout:
+
+* Macro rows. The two rows of 33.6 um macros take 67.2 um of the 103.14 um
+  core height, so 35.9 um are left for three logic bands against 49.5 um at
+  release 1.1. The bands are sized at a fill of 75% instead of 62%, and the
+  north band may fall to 7 um (13 um at release 1.0, where it held the table
+  row at a height that kept its drop under 2.95%; the part's grid is set
+  below). The bands come to 17.28 um for the lanes, 9.60 um in the middle
+  and 9.06 um in the north. Each band keeps at least 8 rows.
+* Channels. Each pair of lane macros now has 27.5 um of width, so the
+  channel between its pin edges is 10.77 um and its rows 8.61 um wide,
+  against 14.0 and 11.8 um. In the routed release 1.1 layout the six
+  channels hold 205 to 273 um2 of cells at 51 to 69% of their rows. In the
+  part the same cells would fill 71 to 94% of the channel rows, so some of
+  the write registers and parity trees must sit at the channel mouths. The
+  floorplan step's least channel row width is set to 8.6 um for the part
+  (10 um at release 1.0).
+* Pins. At the shorter edges the pitch falls by 11%: 0.267 um on the south
+  edge (about 5.6 M5 tracks a pin), 0.785 um on the north edge, 0.289 um on
+  the east edge (M4), 0.575 um for the AXI4-Lite pins on the west edge. Every
+  pin stays on its side in release 1.1's order.
+* The release merge. The north band shrinks from 13.4 to 9.1 um while the
+  result registers and the final merge keep their 749 um2 (placed
+  estimate), which fills 50% of it. The merge's wires from the table row and
+  from the middle band must pass over the table macros or between them.
+  Global route's overflow and the congestion map at the north edge decide
+  this item.
+* Lane band and Gray buses. The lane band falls from 19.44 to 17.28 um.
+  Its 2,271 um2 of placed lane logic (every flop at its scan twin's area)
+  would fill 80% of it, so the read side keeps sitting in its macros'
+  channels, as at release 1.1. The middle band that holds the eight Gray
+  pointer fences falls from 16.08 to 9.60 um. Each fence holds 16 cells at
+  45% fill in 3.1 x 3.2 um, so each still fits, in the middle band or in a
+  channel. The 180 ps bound per pointer bit and the specification's bounds
+  on the spread stand.
+* Static drop. The same 19 macros and logic draw about 109 mW from 18,198
+  um2 instead of 22,824 um2, 25% more per area, and fewer pads of the bump
+  array lie over the die.
+
+Power grid and feed points
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The chip's bump array keeps its pitch (37.9 x 30.1 um, 16 um pads, VDD and
+VSS in a checkerboard). At release 1.0's place against the array only 12
+pads lie wholly over the part's die. The part is placed with its die's
+south-west corner at (10.0, -8.5) um on the array, counted from release
+1.0's corner, which puts five columns and three rows, 15 pads, over the die
+(8 VDD, 7 VSS). Chip integration must place the part there.
+
+Release 1.1's drop was 2.72% with 20 pads. With 25% more current per area
+and 15 pads, the same grid would be expected above 3%. The part therefore
+doubles the M8 and M9 straps (5.4 um pitch for each net's straps instead of
+10.8 um, ``LEQ_TOP_STRAP_PITCH`` in ``compact/config.mk``), which halves the
+resistance of the top mesh and puts two or three straps of its own net under
+every pad. M7 carries signals and keeps its pitch. The feed points come from
+``flow/bumps.py --die 169.344 107.46 --at 10.0 -8.5 --strap-pitch 5.4``:
+48 VDD and 63 VSS points, three along each strap under a pad. Every SRAM is
+taken at its workload power plus 0.5 mW, as in the earlier releases.
+
+Layout settings
+~~~~~~~~~~~~~~~
+
+``compact/config.mk`` includes release 1.0's settings and changes two:
+global placement's target density rises from 0.60 to 0.70, since the logic
+fills 55% of the free core, and the top straps as above. The floorplan,
+pin, macro and grid scripts are release 1.0's. The floorplan step and its
+check take the part's outline and band settings as arguments, and
+``flow/pdn.tcl`` and ``flow/bumps.py`` take the strap pitch and the place
+on the array. Without the arguments each writes release 1.0's results
+unchanged, and a clean ``make signoff`` compares every earlier release's
+final DEF with the run before.
+
+Attempts
+~~~~~~~~
+
+Each outline is judged at placement and global route before routing. Three
+well-founded outlines that miss the goal end the attempt.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Outline
+     - Result
+   * - P0
+     - die 170.964 x 106.38 um (18,187 um2), die at 1.6:1
+     - placed with 38 ps of setup slack at SS and an overflow of 15 at the
+       check's global route, but the core came to 1.633:1 and failed the
+       floorplan check's aspect of 1.6 +- 0.02. The outline was resized so
+       that the core is 1.6:1.
+   * - P1
+     - die 169.344 x 107.46 um (18,198 um2), core at 1.600
+     - the part's outline
+
 RTL freeze
 ----------
 

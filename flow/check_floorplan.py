@@ -6,10 +6,8 @@ import json
 import re
 import sys
 
-from floorplan import CORE_MARGIN, MACRO_H, MIN_LANE_BAND, MIN_MIDDLE_BAND, MIN_NORTH_BAND, frozen_outline
+from floorplan import CORE_MARGIN, MACRO_H, MIN_LANE_BAND, MIN_MIDDLE_BAND, add_part_arguments, frozen_outline
 
-# Utilization of the placed core, before the clock trees and hold repair
-UTILIZATION_RANGE = (0.49, 0.59)
 # Routing layers of the specification
 MIN_LAYER = "M2"
 MAX_LAYER = "M7"
@@ -158,8 +156,7 @@ def main():
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--plan", required=True)
     parser.add_argument("--config", required=True)
-    parser.add_argument("--die", nargs=2, type=float, metavar=("WIDTH", "HEIGHT"),
-                        help="frozen die of a derived part, as given to the floorplan step")
+    add_part_arguments(parser)
     args = parser.parse_args()
     frozen_core_w, frozen_core_h, frozen_die_w, frozen_die_h = frozen_outline(args.die)
 
@@ -198,7 +195,7 @@ def main():
         "middle": plan["table_row_y"] - plan["lane_row_y"] - MACRO_H,
         "north": core[3] - plan["table_row_y"] - MACRO_H,
     }
-    for band, least in (("lane", MIN_LANE_BAND), ("middle", MIN_MIDDLE_BAND), ("north", MIN_NORTH_BAND)):
+    for band, least in (("lane", MIN_LANE_BAND), ("middle", MIN_MIDDLE_BAND), ("north", args.min_north)):
         check(bands[band] >= least - 0.001, f"{band} band {bands[band]:.2f} um, least {least} um")
 
     # Utilization of cells, taps and macros over the core
@@ -217,7 +214,7 @@ def main():
         else:
             cells.append((name, component, width, height))
     utilization = used / (core_w * core_h)
-    low, high = UTILIZATION_RANGE
+    low, high = args.utilization_range
     check(low <= utilization <= high, f"utilization {100 * utilization:.1f}% within {100 * low:.0f} to {100 * high:.0f}%")
 
     # Macros on their planned slots, orientations and status

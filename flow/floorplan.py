@@ -69,6 +69,10 @@ MIN_MIDDLE_BAND = 8.1
 MIN_NORTH_BAND = 13.0
 BAND_DENSITY = 0.62
 
+# Utilization of the placed core, before the clock trees and hold repair, that the floorplan
+# check allows
+UTILIZATION_RANGE = (0.49, 0.59)
+
 # Scan flops by plain flop
 SCAN_TWIN = {
     "DFFHQNx1": "SDFHx1",
@@ -126,6 +130,23 @@ def frozen_outline(die=None):
         return CORE_W, CORE_H, DIE_W, DIE_H
     die_w, die_h = die
     return round(die_w - 2 * CORE_MARGIN, 3), round(die_h - 2 * CORE_MARGIN, 3), die_w, die_h
+
+
+def add_part_arguments(parser):
+    """Outline and band settings of a derived part, shared by the floorplan step and its check.
+
+    Each default is release 1.0's, so that a run without them gives release 1.0's plan.
+    """
+    parser.add_argument("--die", nargs=2, type=float, metavar=("WIDTH", "HEIGHT"),
+                        help="frozen die of a derived part, whose core keeps the same margin")
+    parser.add_argument("--band-density", type=float, default=BAND_DENSITY,
+                        help="fill to which each logic band is sized")
+    parser.add_argument("--min-channel", type=float, default=MIN_CHANNEL_ROWS,
+                        help="least width of the rows in a channel between two macros' pin edges, in um")
+    parser.add_argument("--min-north", type=float, default=MIN_NORTH_BAND,
+                        help="least height of the north band, in um")
+    parser.add_argument("--utilization-range", nargs=2, type=float, default=UTILIZATION_RANGE,
+                        metavar=("LOW", "HIGH"), help="utilization of the placed core that the check allows")
 
 
 def read_lef_sizes(paths):
@@ -191,8 +212,7 @@ def main():
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--out", required=True)
-    parser.add_argument("--die", nargs=2, type=float, metavar=("WIDTH", "HEIGHT"),
-                        help="frozen die of a derived part, whose core keeps the same margin")
+    add_part_arguments(parser)
     args = parser.parse_args()
 
     sizes = read_lef_sizes(args.lef)
@@ -258,8 +278,8 @@ def main():
 
     # Share the free height between the bands by their logic
     free = core_h - 2 * MACRO_H
-    lane_band = max(MIN_LANE_BAND, band_area["lane"] * (1 + PLACE_GROWTH) / (core_w * BAND_DENSITY))
-    north_band = max(MIN_NORTH_BAND, band_area["north"] * (1 + PLACE_GROWTH) / (core_w * BAND_DENSITY))
+    lane_band = max(MIN_LANE_BAND, band_area["lane"] * (1 + PLACE_GROWTH) / (core_w * args.band_density))
+    north_band = max(args.min_north, band_area["north"] * (1 + PLACE_GROWTH) / (core_w * args.band_density))
     middle_band = free - lane_band - north_band
     if middle_band < MIN_MIDDLE_BAND:
         scale = (free - MIN_MIDDLE_BAND) / (lane_band + north_band)
@@ -279,8 +299,8 @@ def main():
     # The pin edges of a pair face one channel; the backs of neighbouring pairs abut.
     bounds = [snap(x0 + pair * core_w / 6, SITE_W) for pair in range(6)] + [round(x0 + core_w, 3)]
     channel = min(bounds[pair + 1] - bounds[pair] for pair in range(6)) - 2 * MACRO_W
-    if channel - 2 * HALO_X < MIN_CHANNEL_ROWS:
-        sys.exit(f"floorplan: channel rows of {channel - 2 * HALO_X:.2f} um are under {MIN_CHANNEL_ROWS} um")
+    if channel - 2 * HALO_X < args.min_channel - 1e-6:
+        sys.exit(f"floorplan: channel rows of {channel - 2 * HALO_X:.2f} um are under {args.min_channel} um")
     print(f"floorplan: channels {channel:.2f} um between the pin edges of each macro pair")
     slots = []
     lane_macros = [(source, slice_) for source in SOURCES[:4] for slice_ in range(3)]

@@ -16,9 +16,15 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offs
 
 # Top mesh, whose M9 straps are the block's supply pins
 # Pitch 10.8 um: at 21.6 um the macros' clock power alone dropped 5% at the slow corner.
+# A part may set a denser M8 and M9 pitch in LEQ_TOP_STRAP_PITCH; M7 carries signals and keeps
+# its pitch.
+set top_pitch 10.8
+if {[info exists ::env(LEQ_TOP_STRAP_PITCH)]} {
+    set top_pitch $::env(LEQ_TOP_STRAP_PITCH)
+}
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.32 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch $top_pitch -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch $top_pitch -offset 2.0
 
 # Join the layers
 add_pdn_connect -grid core -layers {M1 M2}

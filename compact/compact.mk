@@ -1,0 +1,100 @@
+# Release 1.5: the compact part, release 1.4's function at EB_DEPTH 8 on a smaller outline
+# The top-level Makefile includes this file last. The part runs the 1.0 stages in a make of
+# its own, with its build folder, sources, configuration, layout settings and outline passed down.
+
+C15 := $(CURDIR)/build/compact
+C15_SRC := $(C15)/src
+C15_PATCHES := eco/rtl.patch eco/model.patch eco/tb.patch eco/status_rtl.patch eco/status_model.patch \
+	eco/status_tb.patch
+C15_CONFIG := signoff/$(TOP)_compact.toml
+C15_SIGNOFF_OUT := build/signoff/$(TOP)_compact
+C15_THREADS ?= 6
+C15_RESULTS := $(C15)/flow/results/asap7/$(TOP)/eco
+C15_FLOW_CONFIG := $(CURDIR)/compact/config.mk
+
+# Outline and bands of the part (Plan of the latency equalizer, section Release 1.5)
+C15_OUTLINE := --die 169.344 107.46 --band-density 0.75 --min-north 7.0 --min-channel 8.6 \
+	--utilization-range 0.63 0.73
+
+# The 1.0 stages with the part's inputs
+C15_MAKE = $(MAKE) --no-print-directory BUILD=$(C15) DESIGN_JSON=compact/design.json CONFIG=$(C15_CONFIG) \
+	BENCH_TB=$(C15_SRC)/tb FLOORPLAN_ARGS="$(C15_OUTLINE)" FLOW_CONFIG=$(C15_FLOW_CONFIG) \
+	THREADS=$(C15_THREADS) OWN_POWER=$(C15_SIGNOFF_OUT)/power/instances.tsv
+
+.PHONY: compact-sources compact-synth compact-place compact-floorplan-check compact-equiv compact-equiv-final \
+	compact-early compact-function compact-model-test compact-bench compact-gds compact-views compact-picture \
+	compact-units compact-own-checks compact-views-check compact-paths compact-phase-drift compact-ci \
+	compact-build compact-checks compact-signoff compact-cts compact-route
+
+# Patched copy of the sources: the 1.0 files with release 1.1's and release 1.4's patches, at the
+# top's default EB_DEPTH of 8
+C15_SOURCES := $(shell find rtl tb model tests -type f) $(C15_PATCHES)
+$(STAMPS)/c15_sources.sha: $(C15_SOURCES)
+
+$(C15_SRC)/applied: $(STAMPS)/c15_sources.sha
+	rm -rf $(C15_SRC) && mkdir -p $(C15_SRC)
+	cp -r rtl tb model tests $(C15_SRC)/
+	for patch in $(C15_PATCHES); do \
+		echo "compact: applying $$patch"; \
+		patch -p1 --forward --no-backup-if-mismatch -d $(C15_SRC) < $$patch || exit 1; \
+	done
+	touch $@
+
+compact-sources: $(C15_SRC)/applied
+
+# Stages of the 1.0 flow
+compact-synth compact-place compact-cts compact-route compact-equiv compact-equiv-final compact-early compact-gds \
+	compact-picture compact-units compact-views-check compact-bench: compact-sources
+	$(C15_MAKE) $(patsubst compact-%,%,$@)
+
+compact-floorplan-check: compact-sources
+	$(C15_MAKE) check-floorplan
+
+compact-own-checks compact-paths: compact-sources
+	$(C15_MAKE) -k $(patsubst compact-%,%,$@)
+
+# Hand-off views, named by file, since the 1.0 views target also builds other releases' views
+compact-views: compact-sources
+	$(C15_MAKE) $(C15)/flow/views/$(TOP).gds
+
+# make views builds the part's views with the others, except in the part's own make
+ifneq ($(BUILD),$(C15))
+views: compact-views
+endif
+
+# Drift runs at random lane phases, written up in a record of the part's own
+compact-phase-drift: compact-sources
+	$(C15_MAKE) phase-drift PHASE_DRIFT_RECORD=runs/phase_drift_compact.rst PHASE_DRIFT_TARGET=compact-phase-drift
+
+# Design, testbench, coverage and mutants of the part by the sign-off command
+compact-function: compact-sources
+	signoff run $(C15_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/compact_function
+
+# Reference model cases on the patched model
+compact-model-test: compact-sources
+	cd $(C15_SRC) && python3 tests/test_model.py
+
+# What CI runs on the part: sign-off's design and bench checks, its early run on the placed
+# design, the flow through global placement with the floorplan check, and the placed netlist's proof
+compact-ci: compact-function compact-model-test compact-place compact-floorplan-check compact-equiv compact-early
+
+# Sign-off of the part: layout to GDS with its views and pictures, then the sign-off command, the
+# own checks, the views read back and the final netlist's proof
+C15_LOG := $(CURDIR)/build/compact_build.log
+
+compact-build: compact-sources
+	$(C15_MAKE) gds
+	$(C15_MAKE) $(C15)/flow/views/$(TOP).gds picture units
+
+compact-checks: compact-sources
+	status=0; \
+	echo "signoff: release 1.5, the compact part"; \
+	signoff run $(C15_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
+	$(C15_MAKE) -k own-checks || status=1; \
+	$(C15_MAKE) views-check || status=1; \
+	$(C15_MAKE) equiv-final || status=1; \
+	echo "signoff: compact part exit status $$status"; \
+	exit $$status
+
+compact-signoff: compact-build
+	$(MAKE) compact-checks
