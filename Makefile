@@ -39,7 +39,15 @@ synth: $(NETLIST)
 # Floorplan from the synthesized netlist
 plan: $(PLAN_DIR)/floorplan.tcl
 
-$(PLAN_DIR)/floorplan.tcl: $(NETLIST) flow/floorplan.py
+# The plan's arguments are kept in a file that changes only with them, so that a new outline
+# gives a new plan and placement.
+PLAN_ARGS := $(FLOW_DIR)/stamps/plan_args.txt
+
+$(PLAN_ARGS): FORCE
+	@mkdir -p $(@D)
+	@echo '$(FLOORPLAN_ARGS)' > $@.$$$$; if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
+
+$(PLAN_DIR)/floorplan.tcl: $(NETLIST) flow/floorplan.py $(PLAN_ARGS)
 	python3 flow/floorplan.py --netlist $(NETLIST) $(foreach lef,$(CELL_LEFS),--lef $(lef)) --out $(PLAN_DIR) $(FLOORPLAN_ARGS)
 
 # Hand the netlist and constraints to the stock flow
@@ -97,9 +105,9 @@ function:
 model-test:
 	python3 tests/test_model.py
 
-# Four groups side by side, each with its own log: the simulator and proofs, the 1.0 flow with
-# release 1.1's ECO on it, the depth-4 part, and release 1.4's function.
-CI_GROUPS := ci-function ci-flow d4-ci metal-ci
+# Five groups side by side, each with its own log: the simulator and proofs, the 1.0 flow with
+# release 1.1's ECO on it, the depth-4 part, release 1.4's function and the compact part.
+CI_GROUPS := ci-function ci-flow d4-ci metal-ci compact-ci
 CI_DIR := $(BUILD)/ci
 
 ci-function: function model-test bench bench-selftest depth4 formal eco-function eco-model-test d4-depth-selftest \
@@ -110,7 +118,7 @@ ci-flow: place check-floorplan equiv early eco-layout eco-equiv
 # The sources and netlist that several groups read are made first, so that no group rebuilds them
 ci:
 	@rm -rf $(CI_DIR) && mkdir -p $(CI_DIR)
-	$(MAKE) --no-print-directory eco-sources metal-sources d4-sources synth
+	$(MAKE) --no-print-directory eco-sources metal-sources d4-sources compact-sources synth
 	@start=$$(date +%s); status=0; \
 	for group in $(CI_GROUPS); do \
 		( begin=$$(date +%s); $(MAKE) --no-print-directory $$group > $(CI_DIR)/$$group.log 2>&1; \
@@ -137,7 +145,7 @@ $(STAMPS)/%.sha: FORCE
 	if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
 
 PLACE_INPUTS := $(NETLIST) $(SDC_FUNC) flow/config.mk $(filter-out $(CURDIR)/flow/config.mk,$(FLOW_CONFIG)) flow/floorplan.py flow/pins.tcl flow/macros.tcl \
-	flow/pdn.tcl flow/scan_swap.tcl flow/scan_stitch.tcl flow/gray_groups.tcl
+	flow/pdn.tcl flow/scan_swap.tcl flow/scan_stitch.tcl flow/gray_groups.tcl $(PLAN_ARGS)
 CTS_INPUTS := flow/cts_prepare.tcl flow/cts_finish.tcl constraints/layout.sdc
 FINAL_INPUTS := flow/final.tcl
 ECO_INPUTS := flow/eco.tcl
@@ -233,18 +241,19 @@ $(FLOW_DIR)/units.png: $(ECO_RESULTS)/6_final.gds flow/unit_picture.py
 		--out $@ --summary $(FLOW_DIR)/units.txt
 
 # Sign-off from a clean build: every release to GDS, the sign-off command on each, then the
-# project's own checks on each layout, and release 1.4 against the release bars
+# project's own checks on each layout, and the release bars of releases 1.4 and 1.5
 # Release 1.1 is the ECO of release 1.0, release 1.3 adds spare cells to release 1.1's layout and
-# release 1.4 reconnects some of them, so one build gives all four. The depth-4 part is built
-# beside them with threads of its own. Once every layout is built, three lanes run side by side,
-# each with its own log: releases 1.0 and 1.1, releases 1.3 and 1.4, and the depth-4 part. The
-# comparison of release 1.3 with release 1.1 reads both lanes' reports, so it runs after them.
+# release 1.4 reconnects some of them, so one build gives all four. The depth-4 part and the compact
+# part are built beside them, each with threads of its own. Once every layout is built, four lanes
+# run side by side, each with its own log: releases 1.0 and 1.1, releases 1.3 and 1.4, the depth-4
+# part and the compact part. The comparison of release 1.3 with release 1.1 reads two lanes'
+# reports, so it runs after them.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the main figures; the
 # lanes then run one after the other, since each recording run rewrites that file.
 SIGNOFF_OUT := build/signoff/$(TOP)
 SIGNOFF_FLAGS ?=
 SIGNOFF_LOG := $(BUILD)/signoff_lanes
-SIGNOFF_LANES := signoff-lane-1.0 signoff-lane-1.3 signoff-lane-1.2
+SIGNOFF_LANES := signoff-lane-1.0 signoff-lane-1.3 signoff-lane-1.2 signoff-lane-1.5
 
 .PHONY: $(SIGNOFF_LANES)
 
@@ -273,15 +282,24 @@ signoff-lane-1.3:
 signoff-lane-1.2:
 	$(MAKE) d4-checks
 
+signoff-lane-1.5:
+	$(MAKE) compact-checks
+
+# Release runs of the two latest releases, side by side
+SIGNOFF_RELEASES := $(R14_CONFIG):release_metal $(C15_CONFIG):release_compact
+
 signoff:
 	$(MAKE) clean
-	@echo "signoff: building releases 1.0, 1.1, 1.3 and 1.4, and the depth-4 part beside them ($(D4_LOG))"
+	@echo "signoff: building releases 1.0, 1.1, 1.3 and 1.4, and beside them the depth-4 part ($(D4_LOG)) and the compact part ($(C15_LOG))"
 	status=0; \
 	( $(MAKE) d4-build > $(D4_LOG) 2>&1; echo $$? > $(D4_LOG).status ) & \
+	( $(MAKE) compact-build > $(C15_LOG) 2>&1; echo $$? > $(C15_LOG).status ) & \
 	$(MAKE) $(VIEWS)/$(TOP).gds $(R11_VIEWS)/$(TOP).gds $(R13_VIEWS)/$(TOP).gds $(R14_VIEWS)/$(TOP).gds \
 		picture units eco-synth eco-picture spare-picture metal-synth metal-picture || status=1; \
 	wait; \
-	tail -5 $(D4_LOG); [ "$$(cat $(D4_LOG).status)" = 0 ] || status=1; \
+	for log in $(D4_LOG) $(C15_LOG); do \
+		tail -5 $$log; [ "$$(cat $$log.status)" = 0 ] || status=1; \
+	done; \
 	mkdir -p $(SIGNOFF_LOG); \
 	for lane in $(SIGNOFF_LANES); do \
 		if [ -n "$(SIGNOFF_FLAGS)" ]; then \
@@ -298,8 +316,17 @@ signoff:
 	done; \
 	echo "signoff: release 1.3 against release 1.1"; \
 	$(MAKE) spare-compare spare-compare-selftest || status=1; \
-	echo "signoff: release 1.4, release bars"; \
-	signoff run $(R14_CONFIG) --release --out build/signoff/release_metal || status=1; \
+	echo "signoff: release bars of releases 1.4 and 1.5"; \
+	for release in $(SIGNOFF_RELEASES); do \
+		set -- $$(echo $$release | tr : ' '); \
+		( signoff run $$1 --release --out build/signoff/$$2 > $(SIGNOFF_LOG)/$$2.log 2>&1; echo $$? > $(SIGNOFF_LOG)/$$2.status ) & \
+	done; \
+	wait; \
+	for release in $(SIGNOFF_RELEASES); do \
+		set -- $$(echo $$release | tr : ' '); \
+		echo "signoff: ---- $$1 --release ----"; cat $(SIGNOFF_LOG)/$$2.log; \
+		[ "$$(cat $(SIGNOFF_LOG)/$$2.status)" = 0 ] || status=1; \
+	done; \
 	echo "signoff: exit status $$status"; \
 	exit $$status
 
@@ -307,7 +334,7 @@ clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR)/results $(FLOW_DIR)/logs $(FLOW_DIR)/reports $(FLOW_DIR)/objects \
 		$(PLAN_DIR) $(PLACED_DEF) $(PLACED_NETLIST) $(EQUIV_DIR) $(FINAL_EQUIV_DIR) $(STAMPS) $(VIEWS) \
 		$(R11) $(R11_VIEWS) $(R13) $(R13_VIEWS) $(R14) $(R14_VIEWS) $(D4) $(D4_LOG) $(D4_LOG).status \
-		$(SIGNOFF_LOG)
+		$(C15) $(C15_LOG) $(C15_LOG).status $(SIGNOFF_LOG)
 
 include eco/eco.mk
 include spare/spare.mk
