@@ -658,6 +658,100 @@ reads the views back and checks that both constraint files keep the whole
 pool and name exactly the spares in use. The timing models and the netlist
 carry the change.
 
+Compact part (release 1.5)
+--------------------------
+
+Release 1.5 is release 1.4's function at ``EB_DEPTH`` 8 on a die of 80% of
+release 1.1's. Its ports, registers, clocks, resets, modes and timing budgets
+are release 1.4's, including ``STATUS`` bit 15, so everything above holds for
+it except what this section gives. It carries a spare pool of its own.
+
+Top cell name
+~~~~~~~~~~~~~
+
+The part keeps the top cell name ``leq`` in every view (GDS top cell, LEF
+macro, Liberty cell, netlist module and the SPEF's design name), because its
+ports and its RTL instantiation are release 1.4's. A chip holds one part in
+both of its copies. A chip that must hold the part beside an earlier part
+has to rename one part's views together, all six of them, before they enter
+the chip's library, since two different cells of one name cannot share a
+library or a GDS. The chip's netlist then instantiates the renamed cell for
+that copy.
+
+Outline and pins
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Compact part
+   * - die
+     - 169.344 x 107.46 um (18,198 um2), origin at the lower left corner
+   * - core
+     - 165.024 x 103.14 um, lower left corner at (2.16, 2.16)
+   * - signal routing inside, obstructions
+     - as release 1.0
+
+Every pin keeps its edge, layer and order, and every pin moves, so the
+part's abstract replaces release 1.4's wherever the part is used.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Stretch (um)
+     - Pins
+     - Clock pin
+   * - north
+     - 4.16 to 165.18
+     - 205
+     - ``core_clk`` at 83.87
+   * - south, lane ``qdr_*0``
+     - 3.16 to 42.42
+     - 147
+     - ``qdr_rclk0`` at 22.81
+   * - south, lane ``qdr_*1``
+     - 44.42 to 83.67
+     - 147
+     - ``qdr_rclk1`` at 64.04
+   * - south, lane ``rld_*0``
+     - 85.67 to 124.93
+     - 147
+     - ``rld_rclk0`` at 105.32
+   * - south, lane ``rld_*1``
+     - 126.93 to 166.18
+     - 147
+     - ``rld_rclk1`` at 146.56
+   * - east
+     - 19.44 to 103.30
+     - 290
+     -
+   * - west, AXI4-Lite
+     - 45.84 to 103.30
+     - 100
+     - ``cfg_clk`` at 74.27
+   * - west, scan
+     - 4.16 to 36.24
+     - 17
+     -
+
+The south pins stand at a step of 0.267 um, 5.6 M5 tracks, against 0.301 um
+in release 1.0.
+
+Power and the bump array
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The part's M8 and M9 straps are twice as dense as release 1.0's: 30 ``VDD``
+straps at x = 6.76 + 5.4 k um (k = 0 to 29) and 31 ``VSS`` straps at x =
+4.16 + 5.4 k um (k = 0 to 30), 1.6 um wide. The static drop was analysed
+with all 20 pads of the chip's bump array wholly over the die, their centres
+at x = 8.85 + 37.908 i and y = 8.57 + 30.105 j um (i = 0 to 4, j = 0 to 3)
+in the part's coordinates, ``VDD`` where i + j is even. Place each copy of
+the part so that its pads fall there, within 0.85 um east or west and 0.57
+um north or south. A copy placed an odd number of pad pitches away would
+find ``VDD`` and ``VSS`` swapped, which was not analysed.
+
 What was not analyzed
 ---------------------
 

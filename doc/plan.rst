@@ -1200,12 +1200,12 @@ The largest core of 1.6:1 whose die (with the 2.16 um margin) stays within
      - 68.0%
      - 53.8%
 
-The logic then fills 55% of the core that the macros and their halos leave,
-against 38% at release 1.1. The outline is set by these items, each checked
+The logic then fills 53% of the core that the macros leave (63% once their
+halos are taken off too), against 38% at release 1.1. The outline is set by these items, each checked
 before the first layout:
 
 * Macro rows. The two rows of 33.6 um macros take 67.2 um of the 103.14 um
-  core height, so 35.9 um are left for three logic bands against 49.5 um at
+  core height, so 35.9 um are left for three logic bands against 48.9 um at
   release 1.1. The bands are sized at a fill of 75% instead of 62%, and the
   north band may fall to 7 um (13 um at release 1.0, where it held the table
   row at a height that kept its drop under 2.95%; the part's grid is set
@@ -1219,16 +1219,21 @@ before the first layout:
   the write registers and parity trees must sit at the channel mouths. The
   floorplan step's least channel row width is set to 8.6 um for the part
   (10 um at release 1.0).
-* Pins. At the shorter edges the pitch falls by 11%: 0.267 um on the south
-  edge (about 5.6 M5 tracks a pin), 0.785 um on the north edge, 0.289 um on
-  the east edge (M4), 0.575 um for the AXI4-Lite pins on the west edge. Every
-  pin stays on its side in release 1.1's order.
+* Pins. At the shorter edges the pin step falls by 11%: 0.267 um on the
+  south edge (about 5.6 M5 tracks a pin), 0.785 um on the north edge, 0.289
+  um on the east edge (M4), 0.564 um for the AXI4-Lite pins on the west
+  edge. Every pin stays on its side in release 1.1's order.
 * The release merge. The north band shrinks from 13.4 to 9.1 um while the
   result registers and the final merge keep their 749 um2 (placed
   estimate), which fills 50% of it. The merge's wires from the table row and
   from the middle band must pass over the table macros or between them.
-  Global route's overflow and the congestion map at the north edge decide
-  this item.
+* Table row. The table row's channels and its west end, which holds the
+  slot state, intake and registers, carry most of the wires between the
+  north band and the rest: in release 1.1, 1,369 of the 1,720 vertical
+  crossings of the row pass through its west end, which narrows from 82.9
+  to 73.0 um in the part. In the trial layout P0 every congestion hotspot of
+  global route lay at a table macro's pin edge or in that west end, and none
+  in the north band. Global route must end with no overflow.
 * Lane band and Gray buses. The lane band falls from 19.44 to 17.28 um.
   Its 2,271 um2 of placed lane logic (every flop at its scan twin's area)
   would fill 80% of it, so the read side keeps sitting in its macros'
@@ -1238,28 +1243,41 @@ before the first layout:
   channel. The 180 ps bound per pointer bit and the specification's bounds
   on the spread stand.
 * Static drop. The same 19 macros and logic draw about 109 mW from 18,198
-  um2 instead of 22,824 um2, 25% more per area, and fewer pads of the bump
-  array lie over the die.
+  um2 instead of 22,824 um2, 25% more per area.
+
+The next smaller 1.6:1 core (163.296 x 102.06 um, a die of 17,831 um2)
+breaks two of the floorplan's rules: with the macro rows on their 2.16 um
+grid the middle band falls to 7.44 um, under its 8.1 um, and the channel
+rows to 8.34 um, under the 8.6 um that the channel cells need at 94% fill.
+The part's outline is therefore both the largest that the goal allows and
+the smallest that the floorplan admits.
 
 Power grid and feed points
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The chip's bump array keeps its pitch (37.9 x 30.1 um, 16 um pads, VDD and
-VSS in a checkerboard). At release 1.0's place against the array only 12
-pads lie wholly over the part's die. The part is placed with its die's
-south-west corner at (10.0, -8.5) um on the array, counted from release
-1.0's corner, which puts five columns and three rows, 15 pads, over the die
-(8 VDD, 7 VSS). Chip integration must place the part there.
+The chip's bump array keeps its pitch (37.908 x 30.105 um, 16 um pads, VDD
+and VSS in a checkerboard). Five columns and four rows of pads need 167.6 x
+106.3 um, so all 20 pads can lie wholly over the part's die. The part is
+placed so that the pad centres fall at x = 8.85 + 37.908 i and y = 8.57 +
+30.105 j um (i = 0 to 4, j = 0 to 3) in the part's own coordinates, with VDD
+where i + j is even, so the south-west pad is a VDD pad. Every pad stays
+over the die while the part moves by up to 0.85 um east or west and 0.57 um
+north or south of that place. Each copy on the chip must keep that parity:
+a copy shifted by an odd number of pad pitches would see the nets swapped,
+which was not analysed.
 
-Release 1.1's drop was 2.72% with 20 pads. With 25% more current per area
-and 15 pads, the same grid would be expected above 3%. The part therefore
-doubles the M8 and M9 straps (5.4 um pitch for each net's straps instead of
-10.8 um, ``LEQ_TOP_STRAP_PITCH`` in ``compact/config.mk``), which halves the
-resistance of the top mesh and puts two or three straps of its own net under
-every pad. M7 carries signals and keeps its pitch. The feed points come from
-``flow/bumps.py --die 169.344 107.46 --at 10.0 -8.5 --strap-pitch 5.4``:
-48 VDD and 63 VSS points, three along each strap under a pad. Every SRAM is
-taken at its workload power plus 0.5 mW, as in the earlier releases.
+Release 1.1's drop was 2.72% with the same 20 pads over a larger die. The
+part's logic and macros draw 25% more current per area, so each strap
+carries more. The part therefore doubles the M8 and M9 straps (5.4 um
+pitch for each net's straps instead of 10.8 um, ``LEQ_TOP_STRAP_PITCH`` in
+``compact/config.mk``), which halves the resistance of those two layers and
+puts two or three straps of its own net under every pad. M7 carries signals
+and keeps its pitch, so the path from M8 down is release 1.0's. The feed
+points come from ``flow/bumps.py --die 169.344 107.46 --at 10.1 6.48
+--strap-pitch 5.4``: 60 VDD and 90 VSS points, three along each strap under
+a pad. The ``--at`` place counts from release 1.0's corner on the array.
+Every SRAM is taken at its workload power plus 0.5 mW, as in the earlier
+releases.
 
 Layout settings
 ~~~~~~~~~~~~~~~
@@ -1272,7 +1290,10 @@ check take the part's outline and band settings as arguments, and
 ``flow/pdn.tcl`` and ``flow/bumps.py`` take the strap pitch and the place
 on the array. Without the arguments each writes release 1.0's results
 unchanged, and a clean ``make signoff`` compares every earlier release's
-final DEF with the run before.
+final DEF with run L23's. The floorplan check holds the part's placed
+utilization to 63 to 73%, around the estimate of 68.0% (P0 placed at
+65.0%), and its north band to 7 um. It reads the routing layers from
+release 1.0's settings, which the part's settings include unchanged.
 
 Attempts
 ~~~~~~~~
@@ -1291,7 +1312,8 @@ well-founded outlines that miss the goal end the attempt.
      - placed with 38 ps of setup slack at SS and an overflow of 15 at the
        check's global route, but the core came to 1.633:1 and failed the
        floorplan check's aspect of 1.6 +- 0.02. The outline was resized so
-       that the core is 1.6:1.
+       that the core is 1.6:1. The plan did not yet depend on its arguments,
+       so P0 was also routed once: +30.7 ps of setup, 0 router violations.
    * - P1
      - die 169.344 x 107.46 um (18,198 um2), core at 1.600
      - the part's outline
