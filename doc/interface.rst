@@ -378,8 +378,56 @@ Each reset alone
        writing ``SRC_EN``. ``STATUS`` shows the source as out until then.
 
 Resets together act as each alone. A lane reset that ends while
-``core_rst_n`` is still low leaves the source out until the first drain point,
-which is the end of RESET_WAIT.
+``core_rst_n`` is still low adds nothing to the core reset, and the source is
+taken in with the others at the drain point that ends RESET_WAIT.
+
+STATUS in a core reset
+~~~~~~~~~~~~~~~~~~~~~~
+
+From the third ``core_clk`` edge after ``core_rst_n`` falls until the drain
+point that ends RESET_WAIT, ``STATUS`` holds the values below. A read taken at
+the second edge after the fall or later returns them (see the read timing
+under Registers), and a read that samples an earlier edge returns the fields as
+they were before the reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Value
+   * - 0
+     - change pending
+     - 1
+   * - 1
+     - ``req_ready``
+     - 0, from the second edge after the fall
+   * - 7:2
+     - sources out
+     - 0
+   * - 13:8
+     - applied enables
+     - 0x3F
+   * - 22:16
+     - applied latency
+     - 64
+
+Bit 15 (``ERR``, from release 1.4) follows the counters as *ERR, from release
+1.4* states. Bits 7:2 read 0 also for a lane that was out before the core reset
+or whose own reset ends before ``core_rst_n`` rises, because the drain point
+that ends RESET_WAIT takes every source in. A lane whose own reset is still
+asserted when ``core_rst_n`` rises is the exception. Its bit reads 1 from the
+fifth ``core_clk`` edge after the rise, and the lane stays out as after a lane
+reset alone.
+
+The drain point that ends RESET_WAIT clears bit 0 and loads bits 13:8 and
+22:16 from ``SRC_EN`` and ``LATENCY`` at the ``core_clk`` edge at which
+``req_ready`` rises. A read that shows the register as it stood after that
+edge returns bits 1:0 as 10, and one that shows it after the edge before
+returns 01. When a lane reset has ended in the last cycles of RESET_WAIT,
+``req_ready`` can rise a few cycles after the drain point, once that lane's
+write side reports (see Settings and drain points), and bit 0 still falls at
+the drain point.
 
 Registers
 ---------
@@ -396,10 +444,16 @@ forces a drain point. A write to a counter clears it whatever its data and
 strobes. Writes to ``STATUS``, ``ERRORS`` (release 1.1) and ``SLACK[s]`` give OKAY and
 change nothing.
 
-A read taken at ``cfg_clk`` edge *c* returns the register as it stood after
-edge *c* + 1, with ``axil_rvalid`` high from that edge. ``axil_rdata`` is
-defined only while ``axil_rvalid`` is high, and may hold any value while it is
-low. A write takes effect one ``cfg_clk`` cycle after both its address and
+Register timing is counted in ``core_clk`` edges, as cycles are, and
+``cfg_clk`` rises at every second one. A read whose address is taken at
+``cfg_clk`` edge *c* returns the register as it stood after ``core_clk`` edge
+*c* + 1, the edge between *c* and the next ``cfg_clk`` edge. ``axil_rvalid``
+rises with the data at that next ``cfg_clk`` edge, *c* + 2. ``STATUS`` bit 1
+therefore reads the ``req_ready`` output of cycle *c* + 1. ``LATENCY`` and
+``SRC_EN`` change only at ``cfg_clk`` edges, so a read taken at the edge at
+which a write to them takes effect returns the written value. ``axil_rdata``
+is defined only while ``axil_rvalid`` is high, and may hold any value while it
+is low. A write takes effect one ``cfg_clk`` cycle after both its address and
 data have been taken, and ``axil_bvalid`` rises with it. Each ready stays low
 from its handshake until the response handshake completes.
 

@@ -807,8 +807,8 @@ place.
        still show the lane out and ``req_ready`` must stay high.
    * - Sweep around the first event
      - ``protocol``
-     - Every ``PERR`` and ``MISS`` counter at L 28, ``LATE`` and ``UNEXP``
-       of both table ports at L 16, and every ``OVFL`` with bursts started
+     - Every ``PERR`` and ``MISS`` counter at L 28, every ``LATE`` and
+       ``UNEXP`` counter at L 16, and every ``OVFL`` with bursts started
        300 ps after a core edge. Each step clears the counters, sends one
        event and reads ``ERRORS`` or one counter at a set edge from it, on
        both phases of ``cfg_clk``. The bit and the counter read at the same
@@ -823,37 +823,110 @@ place.
        read its count and then 0.
    * - Clear at an event's edge
      - ``protocol``
-     - The counters of the first sweep get three events in consecutive
-       cycles, the middle one counting at the clear's edge, and must then
-       read exactly 2. For ``OVFL`` the clear meets the first drop of a
-       burst, and the whole burst must count (6 words at EB_DEPTH 8, 10 at
-       4).
+     - The counters of the first sweep, the lanes' ``LATE`` and ``UNEXP``
+       included, get three events in consecutive cycles, the middle one
+       counting at the clear's edge, and must then read exactly 2. For
+       ``OVFL`` the clear meets the first drop of a burst, and the whole
+       burst must count (6 words at EB_DEPTH 8, 10 at 4).
    * - Saturation
      - ``registers``
      - At L 16 a key is taken in every cycle, 65,735 in all. Table port 0
        returns in the due cycle (``LATE[4]``, ``MISS[4]``), table port 1
        returns with a parity error (``PERR[5]``), and all four lanes run
        500 ps bursts with no slot waiting (``UNEXP[0]`` to ``UNEXP[3]``,
-       ``OVFL[0]`` to ``OVFL[3]``). The eleven counters must read 0xFFFF
-       with their bits set, one more burst must leave them there, and each
-       clear, in random order, must drop exactly its own bit.
+       ``OVFL[0]`` to ``OVFL[3]``). The eleven counters must read 0xFFFF,
+       and one more burst must leave them there.
+   * - Saturation, second phase
+     - ``registers``
+     - At L 32 a key is taken in every cycle, naming every lane and one
+       table port, in two parts of 65,735 keys. In the first, table port 0
+       returns with a parity error (``PERR[4]``), table port 1 sends a word
+       with no slot in every cycle (``UNEXP[5]``), and every lane is flooded
+       with 500 ps words that fail parity, which fill each slot in time
+       (``PERR[0]`` to ``PERR[3]``). In the second, table port 1 returns a
+       cycle late (``LATE[5]``, ``MISS[5]``), table port 0 sends the words
+       with no slot (``UNEXP[4]``), and the lanes' flood starts once each
+       owes 24 returns, so that every slot misses and every word is late
+       (``LATE`` and ``MISS`` of each lane). The seventeen counters must read
+       0xFFFF, and must still read it after 64 more keys of each part. All
+       28 counters then hold 0xFFFF, and each clear, in random order, must
+       drop exactly its own bit.
 
 The first-event sweep takes each kind's event at an edge that the testbench
-places, so that every step meets it at the same point. A lane's ``LATE`` and
-``UNEXP`` count in a cycle that the lane crossing leaves open, so those two
-kinds are swept on the table ports alone. The specification gives no order
-for a read and a write of the same counter in flight together, so in the
-sweep around the clear the counter read is compared with ``ERRORS`` and not
-with the model.
+places, so that every step meets it at the same point. A lane word at a random
+phase counts in a cycle that the lane crossing leaves open, so the lanes' late
+and unexpected words come on a timed burst, whose first word is captured
+800 ps after the reference edge. Each late word follows the release of a key
+that names the lane and gets no return. The lanes count three edges after the
+table ports, inside the same window. The specification gives no order for a
+read and a write of the same counter in flight together, so in the sweep around
+the clear the counter read is compared with ``ERRORS`` and not with the model.
 
-The checks lengthen the ``registers`` run to 99 us of simulated time (16 us
-in release 1.0) and the ``protocol`` run to 26 us (8 us). The watchdogs of the
-two runs grow by the cycles that the checks add, 85,000 and 17,000. The lane
+The second saturation phase floods the lanes because a lane at 1.875 ns needs
+two core cycles for each word, and a lane buffer of four entries cannot take words
+faster than that without dropping some. A flooded buffer stays full, and the
+core takes one word of it in every cycle, at either depth. The words that find
+no slot count in the lane's ``UNEXP`` or ``OVFL``, which the first phase has
+already driven to 0xFFFF. The phase adds about 133,000 cycles to the
+``registers`` run.
+
+The checks lengthen the ``registers`` run to 227 us of simulated time (16 us
+in release 1.0) and the ``protocol`` run to 38 us (8 us). The watchdogs of the
+two runs grow by the cycles that the checks add, 222,000 and 30,000. The lane
 clocks still take their drift from the planned length, so that the other
 stimulus of both runs is unchanged. The other runs gain only their extra
 reads. The patched testbench passes all twelve runs on the patched RTL in
 Verilator and in the simulator, the latter with the macro read check on (run
 record ERRORS at saturation, around counter edges and at a clear).
+
+Read timing and STATUS in a core reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The same patch checks the read timing and the ``STATUS`` fields in a core reset
+as Interface of the latency equalizer states them (sections Registers and
+STATUS in a core reset). The scoreboard keeps the ``req_ready`` output of the
+last 64 cycles and the edge that took each read address.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 14 66
+
+   * - Check
+     - Run
+     - What it shows
+   * - ``STATUS`` bit 1
+     - every run
+     - At every ``STATUS`` read, bit 1 must equal ``req_ready`` in the cycle
+       after the edge that took the address.
+   * - ``axil_rvalid``
+     - every run
+     - At every read, ``axil_rvalid`` must be high from the first
+       ``cfg_clk`` edge after the one that took the address.
+   * - ``LATENCY`` beside its write
+     - ``registers``
+     - ``LATENCY`` is written with a read of it in flight beside the write,
+       offered from one ``cfg_clk`` edge before the write's address and data
+       to two after them. The read must return the old value when taken
+       before the write takes effect, and the new one when taken at that
+       edge or later.
+   * - Fields in a core reset
+     - every run
+     - From the third edge after a core reset falls until ``req_ready``
+       rises at the end of RESET_WAIT, bits 0, 7:2, 13:8 and 22:16 must read
+       1, 0, 0x3F and 64. A lane whose own reset is asserted after the core
+       reset ends is left open there. A read that samples an earlier edge is
+       compared with the model as it stood when the reset took effect.
+   * - Sweep around a core reset
+     - ``registers``
+     - Six core resets of 20 to 22 cycles, every second one with a lane out.
+       Each has one ``STATUS`` read taken between two edges before the fall
+       and three after it, one in the reset, one in RESET_WAIT, and reads every six
+       edges from 246 to 276 edges after the rise. Together the reads sample
+       every edge from the second before the fall to the fourth after it, and
+       the edges on both sides of the rise of ``req_ready``, which comes 261
+       edges after the last edge before ``core_rst_n`` rises.
+
+These checks add about 3,000 cycles to the ``registers`` run.
 
 Bad inputs
 ~~~~~~~~~~
@@ -991,15 +1064,12 @@ and the same survivors 29, 95 and 107. In the run record ERRORS at
 saturation, around counter edges and at a clear, the twelve runs took 19.9 s
 of processor time on a shared machine, against 12.0 s before the checks.
 
-These cases are not checked:
-
-* Saturation of a lane's ``PERR``, ``LATE`` and ``MISS``, of a table port's
-  ``UNEXP``, and of ``PERR[4]``, ``LATE[5]`` and ``MISS[5]``. Each port gives
-  one kind of event in the saturation phase, and a lane at 1.875 ns would
-  need twice the 65,535 cycles.
-* A lane's ``LATE`` and ``UNEXP`` in the first-event sweep and at the clear's
-  edge, because the lane crossing leaves their counting cycle open.
-* A clear at the edge of a later drop of a burst than the first.
+With the second saturation phase, the lanes' ``LATE`` and ``UNEXP`` in the
+sweeps and the read timing checks, the command without ``mutants`` passes all
+twelve runs, with 460 of 460 lines and 166 of 166 branches covered. The runs
+took 22.1 to 25.8 s in Verilator over two runs. The mutants of those checks
+were drawn on release 1.4 (Results of release 1.4). A clear at the edge of a
+later drop of a burst than the first is not checked.
 
 Depth-4 part
 ------------
@@ -1134,7 +1204,12 @@ on its own, ``drops_pending`` was proved equal too (PDR, 128 s), and so was
 ``make d4-bench`` runs the twelve runs and ``drop_wait`` in the simulator,
 the twelve with the macro read check on, and all of them passed on 2026-12-26 (run record ERRORS at
 saturation, around counter edges and at a clear). The ``workload`` run gives
-1,066.7 M keys/s on the part, as on release 1.1.
+1,066.7 M keys/s on the part, as on release 1.1. With release 1.1's later
+checks (the second saturation phase, whose lane flood suits a buffer of four
+entries, the lanes' sweeps and the read timing), the sign-off command's
+design, testbench and coverage checks pass on the part, with 464 of 464 lines
+and 168 of 168 branches, and the twelve runs took 18.6 to 23.8 s in Verilator
+over two runs.
 
 Depth checks
 ~~~~~~~~~~~~
@@ -1346,8 +1421,8 @@ only for a 0, because the scoreboard clears a counter three edges before the
 design does and never after it. Where no range moves in the window, the bit
 read narrows the ranges as in the model. A lane burst leaves its lane's
 ``UNEXP`` and ``OVFL`` open until they are read, since the scoreboard does
-not count burst words. The runs print how many reads they checked (162 in
-``registers``, 313 in all twelve).
+not count burst words. The runs print how many reads they checked (235 in
+``registers``, 386 in all twelve).
 
 .. list-table::
    :header-rows: 1
@@ -1374,7 +1449,7 @@ not count burst words. The runs print how many reads they checked (162 in
    * - Saturation
      - ``registers``
      - ``STATUS`` is read after each clear of the saturation check of
-       release 1.1, so ``ERR`` is checked while the eleven counters hold
+       release 1.1, so ``ERR`` is checked while all 28 counters hold
        0xFFFF and as they are cleared.
    * - Sweep around the first event
      - ``protocol``
@@ -1428,15 +1503,13 @@ return also counts in ``MISS``, and a burst also counts in its lane's
 checked alone only after the burst's ``UNEXP`` count has been cleared, since
 no event counts in ``OVFL`` alone.
 
-The specification does not state ``STATUS`` bits 0 (change pending) and 7:2
-(sources out) while ``core_rst_n`` is low or RESET_WAIT runs. The design
-reads 0x403F01 there with the default settings, a change pending and no
-source out, until the drain point at the end of RESET_WAIT. The reads during
-and just after a core reset therefore compare every field of ``STATUS``
-except those seven bits.
+The reads during and just after a core reset compare every field of
+``STATUS`` with the values of a core reset (Read timing and STATUS in a core
+reset, in release 1.1's checks). The first form of these checks left bits 0
+and 7:2 open there, while the interface did not state them.
 
-The checks lengthen the ``registers`` run to 107 us of simulated time (99 us
-in release 1.1) and the ``protocol`` run to 29 us (26 us), and their
+The checks lengthen the ``registers`` run to 235 us of simulated time (227 us
+in release 1.1) and the ``protocol`` run to 41 us (38 us), and their
 watchdogs grow by 10,000 and 3,000 cycles. The patched testbench passes all
 twelve runs on the release 1.4 RTL in the simulator and in Verilator. On the
 release 1.1 RTL, whose bit 15 reads 0, it fails eleven of them at the first
@@ -1451,7 +1524,8 @@ Faults of the ERR logic
 a time, with the macro read check on. A fault is caught only when a run ends
 with the testbench's own ``BENCH FAIL``. The target writes a summary to
 ``build/r14/bench/faults.txt`` and fails unless every fault is caught. It
-took 69 s for the 41 faults with ``METAL_FAULT_JOBS=2``. ``make signoff``
+took 2 to 3 minutes for the 68 faults of both tables with
+``METAL_FAULT_JOBS=4`` on four cores. ``make signoff``
 runs it, and CI runs ``make metal-bench-fault``, which takes ``LATE[3]`` out
 of the OR and must see the ``registers`` run fail with ``STATUS ERR with LATE[3]
 alone nonzero: reads 0, expected 1``. That target itself failed as it must
@@ -1469,7 +1543,7 @@ whole (the run passed), and when it was given counter 12, whose run reports
    * - Counter n taken out of the OR, for each n from 0 to 27
      - ``registers``, and ``protocol`` for ``UNEXP[4]``
      - ``STATUS ERR with LATE[3] alone nonzero: reads 0, expected 1``, and
-       the same line with its own counter for 26 others. For ``OVFL[2]``
+       the same line with its own counter for 26 others. For ``MISS[0]``
        the scoreboard's check of an earlier read comes first.
    * - ``ERR`` stuck at 0
      - both
@@ -1481,10 +1555,10 @@ whole (the run passed), and when it was given counter 12, whose run reports
        the counters``
    * - ``ERR`` in bit 14
      - both
-     - ``STATUS 00407f02, expected 00403f02 under mask ffff7fff``
+     - ``STATUS 00407f02, expected 00403f00 under mask ffff7ffd``
    * - ``ERR`` in bit 23
      - both
-     - ``STATUS 00c03f02, expected 00403f02 under mask ffff7fff``
+     - ``STATUS 00c03f02, expected 00403f00 under mask ffff7ffd``
    * - AND of the counters in place of the OR
      - both
      - ``STATUS ERR of the read taken at edge 2172 reads 0, expected 1 from
@@ -1494,7 +1568,7 @@ whole (the run passed), and when it was given counter 12, whose run reports
      - ``STATUS ERR before a cfg reset: reads 0, expected 1``
    * - A counter at 0xFFFF left out
      - ``registers``
-     - ``STATUS ERR of the read taken at edge 104522 reads 0, expected 1
+     - ``STATUS ERR of the read taken at edge 107226 reads 0, expected 1
        from the counters``
    * - ``ERR`` registered one core cycle late
      - both
@@ -1504,7 +1578,7 @@ whole (the run passed), and when it was given counter 12, whose run reports
        there give 1``
    * - ``ERR`` held until a core reset
      - both
-     - ``STATUS ERR of the read taken at edge 20518 reads 1, expected 0
+     - ``STATUS ERR of the read taken at edge 23230 reads 1, expected 0
        from the counters``
    * - ``ERR`` cleared by a ``cfg_rst_n`` reset until the next event
      - ``registers``
@@ -1516,7 +1590,7 @@ whole (the run passed), and when it was given counter 12, whose run reports
        the counters``
    * - ``ERR`` taken from the counters of the sources in service only
      - ``registers``
-     - ``STATUS ERR with lane 1 out after a reset in mid-traffic: reads 0,
+     - ``STATUS ERR with lane 0 out after a reset in mid-traffic: reads 0,
        expected 1``
 
 The bit 0 fault survived the first form of the checks, whose reset steps
@@ -1533,6 +1607,68 @@ case of the ``protocol`` run catches that fault as well, so it is not in the
 list. The first read after that reset failed as it must when a temporary
 copy of the testbench held ``ERR`` at 1 through it, and the check of the
 stimulus failed when another copy left out the gap in the keys.
+
+The faults of the second table stand for the checks of release 1.1's patch that
+came with the second saturation phase, the lanes' sweeps and the read timing.
+Each is given the line that the new check reports, and counts as caught only
+when a failing run reports that line. Each was also run on the testbench
+without those checks, and passed both runs there. The line check failed as it
+must when ``latency_read_stale`` was given a line that it never reports
+(``LATENCY read 2 edges after``): the summary then lists the fault as
+``SURVIVED``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 18 50
+
+   * - Fault
+     - Runs that fail
+     - Line
+   * - ``STATUS`` bit 0 cleared by the core reset
+     - ``registers``
+     - ``STATUS 00403f00 read at edge 17572, 10 edges after a core reset
+       fell: expected 00403f01 under mask ffff7ffd``
+   * - ``STATUS`` bits 5:2 set by the core reset
+     - ``registers``
+     - ``STATUS 00403f3d read at edge 17572, 10 edges after a core reset
+       fell: expected 00403f01 under mask ffff7ffd``
+   * - ``STATUS`` bit 0 held one core cycle after each drain point
+     - ``registers``
+     - ``STATUS 00293f03, expected 00293f00 under mask ffff7ffd``, the read
+       that samples the rise of ``req_ready`` at the end of RESET_WAIT
+   * - ``STATUS`` bit 1 from ``req_ready`` registered one core cycle late
+     - ``registers``
+     - ``STATUS bit 1 of the read taken at edge 18844 reads 0, but req_ready
+       was 1 in cycle 18845``
+   * - ``axil_rvalid`` one ``cfg_clk`` cycle late
+     - both
+     - ``axil_rvalid low in the cfg_clk cycle after the read address taken at
+       edge 294``
+   * - ``LATENCY`` read from a copy registered one ``cfg_clk`` cycle late
+     - ``registers``
+     - ``LATENCY read 0 edges after the write of 40 takes effect reads 41,
+       expected 40``
+   * - ``ERRORS`` bits of the lanes' ``LATE`` rising one core cycle after
+       their counters
+     - ``protocol``
+     - ``LATE[0] read at edge 4 from its event: ERRORS bit 1 is 0 but the
+       counter reads 1``
+   * - The same for the lanes' ``UNEXP``
+     - ``protocol``
+     - ``UNEXP[0] read at edge 4 from its event: ERRORS bit 3 is 0 but the
+       counter reads 1``
+   * - A lane's late word at the clear's edge lost
+     - ``protocol``
+     - ``LATE[0] reads 1, expected 2..2``
+   * - A lane's unexpected word at the clear's edge lost
+     - ``protocol``
+     - ``UNEXP[0] reads 1, expected 2..2``
+   * - Counter n let wrap past 0xFFFF, for each of the 17 counters of the
+       second saturation phase
+     - ``registers``
+     - ``PERR[0] after the second saturation phase: register 40 reads 199,
+       expected 65535``, and the same line with its own counter and address
+       for the 16 others
 
 Results of release 1.4
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -1583,6 +1719,53 @@ are mutants 0 and 16 of the second draw of release 1.1, answered under Second
 draw. Draws 3 and 4, run for review as well, have no mutant in the new lines,
 and their survivors lie in release 1.0 logic. The faults above stand in for mutants of the new lines, since they hold
 each bit of that logic stuck, inverted, moved or delayed.
+
+Release 1.1's later checks (the second saturation phase, the lanes' sweeps,
+the read timing and ``STATUS`` in a core reset) were run with the same two
+commands. The mutant draw is the same, so it was run both on the testbench
+before those checks and with them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before the checks
+     - With the checks
+     - Bar
+   * - Runs passed
+     - 12 of 12
+     - 12 of 12
+     - all
+   * - Lines covered
+     - 464 of 464 (100%)
+     - 464 of 464 (100%)
+     - 90%
+   * - Branches covered
+     - 166 of 166 (100%)
+     - 166 of 166 (100%)
+     - 90%
+   * - Mutants caught, all modules
+     - 29 of 30 (96.7%), 2 more proved equivalent
+     - 29 of 30 (96.7%), 2 more proved equivalent
+     - 85%
+   * - Mutants caught, control logic
+     - 18 of 20 (90%)
+     - 18 of 20 (90%)
+     - 70%
+   * - Time of the twelve runs in Verilator
+     - 20.1 s
+     - 19.5 to 24.8 s
+     -
+   * - ``registers`` and ``protocol`` runs
+     - 7.9 s and 1.7 s
+     - 10.8 to 15.0 s and 1.5 to 2.0 s
+     -
+
+The survivors are again mutants 29, 95 and 107. The draw has no mutant in the
+lines that the new checks aim at, so the faults of the second table stand in
+for them. The times are those of the sign-off command's own report on a
+shared machine, from one run before the checks and two with them, and they
+vary by about a third from run to run.
 
 The layout of release 1.4 has checks of its own, in ``make metal-checks``,
 each seen to fail once on a bad input:
@@ -1678,8 +1861,9 @@ following, and keeps its stimulus away from the open cycles.
   the fall of the reset until 16 cycles after it rises, and ``req_ready`` is
   not checked then.
 * During RESET_WAIT the core runs on the reset settings, with every source
-  enabled and L 64, and every lane counts as out. ``STATUS`` is checked
-  against that.
+  enabled and L 64. The scoreboard takes every lane as out there, which
+  drops its words as unexpected as the design does, and checks ``STATUS``
+  against the values of a core reset, which show no lane out.
 * The ends of the waits are taken as exact within a margin. ``req_ready`` must
   be low until 252 cycles after the drain point of a join and until 256
   cycles after the release of ``core_rst_n``, and must be high within 12
@@ -1694,7 +1878,7 @@ What is not checked
 -------------------
 
 * Counter saturation at 0xFFFF in release 1.0, whose testbench comes nowhere
-  near it, and for the counters listed under Results of release 1.1.
+  near it.
 * The ``STATUS`` out bit of a lane that is disabled, in ``SRC_EN`` or in the
   applied enables, which is masked in the comparison.
 * Which outcome the design chooses in the either-way windows above, and the
@@ -1715,8 +1899,13 @@ What is not checked
 * ``axil_rdata`` while ``axil_rvalid`` is low, which the specification
   leaves undefined. Mutant 16 of the second draw changes only that (proof
   ``read_data``) and is set aside.
-* A counter clear at the edge of an event for a lane's ``LATE`` and
-  ``UNEXP``, and at a later drop of a burst than the first.
+* A counter clear at a later drop of a burst than the first.
+* Lane words at a random phase in the sweeps, which take the lanes' late and
+  unexpected words from timed bursts alone.
+* ``STATUS`` bits 7:2 in RESET_WAIT for a lane whose own reset is still
+  asserted when ``core_rst_n`` rises, which the testbench cannot drive, and
+  the rise of ``req_ready`` after the drain point when a lane joins there
+  late.
 * In the proofs, metastability. A synchronizer flop takes the value before or
   after a change according to the order of the edges, and nothing else.
 * In the ``source_out`` proof, the lanes, whose invariant is different, and the

@@ -1,6 +1,6 @@
 --- a/tb/leq_tb.sv
 +++ b/tb/leq_tb.sv
-@@ -53,6 +53,16 @@
+@@ -53,6 +53,13 @@
    localparam int OVFL = 4;
    // error counter n sits at 0x40 + 4n and has bit n of ERRORS
    localparam int ERROR_COUNTERS = 28;
@@ -11,13 +11,10 @@
 +  localparam int ERR_BEFORE = 12;
 +  localparam int ERR_AFTER = 12;
 +  localparam int ERR_RING = 64;
-+  // The specification does not state STATUS bits 0 (change pending) and 7:2 (sources out) while
-+  // core_rst_n is low or RESET_WAIT runs, so reads there leave them unchecked
-+  localparam logic [31:0] STATUS_OPEN_IN_CORE_RESET = 32'h0000_00FD;
    // Windows of the ERRORS sweeps, in core edges from each kind's reference edge
    localparam int SWEEP_EDGES = 32;
    localparam int SWEEP_PERR_FIRST = 1;
-@@ -1299,6 +1309,9 @@
+@@ -1336,6 +1343,9 @@
      for (int m = 0; ; m++) begin
        if (burst_edges[lane] > 0) begin
          longint start;
@@ -27,19 +24,18 @@
          start = now_ps() + BURST_PERIOD_PS;
          if (burst_at_ps[lane] > 0) begin
            if (burst_at_ps[lane] <= now_ps()) mismatch($sformatf("testbench: timed burst of lane %0d set too late", lane));
-@@ -1451,6 +1464,7 @@
-     release_slots(cycle);
+@@ -1489,6 +1499,7 @@
      arrivals(cycle);
      check_result(cycle);
+     note_ready(cycle);
 +    err_note(cycle);
  
      // req_ready in this cycle
      if (trace && req_ready === 1'b1 && !ready_seen_high)
-@@ -1572,7 +1586,107 @@
+@@ -1610,6 +1621,105 @@
      return $sformatf("%s[%0d]", kinds[n % 4], n / 4);
    endfunction
  
--  function automatic void check_status(logic [31:0] value);
 +  // ERR as the counters give it at each core edge, and the STATUS reads waiting for their window
 +  int err_edge [ERR_RING] = '{default: -1};
 +  bit err_must [ERR_RING];
@@ -51,7 +47,6 @@
 +  } err_read_t;
 +  err_read_t err_reads [$];
 +  int err_checked = 0;
-+  int read_edge = -1;
 +  int read_high_edges = 0;
 +
 +  function automatic int counter_low(int n);
@@ -140,34 +135,32 @@
 +    end
 +  endfunction
 +
-+  function automatic void check_status(logic [31:0] value, logic [31:0] open_bits = '0);
-     logic [31:0] expected;
-     logic [31:0] mask;
-     int ready;
-@@ -1586,8 +1700,11 @@
-     if (ready == 2) mask[1] = 0;
-     else expected[1] = ready[0];
-     for (int n = 0; n < LANES; n++) if (!reg_src_en[n] || !applied_enables[n]) mask[2 + n] = 0;
+   // req_ready in each recent core cycle, and the edge that took the last read address
+   bit ready_pin [PIN_RING];
+   int ready_pin_edge [PIN_RING] = '{default: -1};
+@@ -1674,11 +1784,13 @@
+         mask[1] = 1'b1;
+       end
+     end
 +    mask[STATUS_ERR] = 0;
-+    mask &= ~open_bits;
-     if ((value & mask) !== (expected & mask))
+     if ((value & mask) !== (expected & mask) && in_reset)
+       mismatch($sformatf("STATUS %h read at edge %0d, %0d edges after a core reset fell: expected %h under mask %h",
+                          value, read_edge, read_edge - (status_reset_from - 3), expected, mask));
+     else if ((value & mask) !== (expected & mask))
        mismatch($sformatf("STATUS %h, expected %h under mask %h", value, expected, mask));
 +    err_reads.push_back('{read_edge, value[STATUS_ERR]});
    endfunction
  
    // ERRORS bit n must be 1 where error counter n is surely nonzero and 0 where it is surely zero,
-@@ -1985,6 +2102,10 @@
+@@ -2076,6 +2188,7 @@
      response_taken = axil_bvalid === 1'b1 && axil_bready === 1'b1;
      read_taken = axil_arvalid === 1'b1 && axil_arready === 1'b1;
      read_data_taken = axil_rvalid === 1'b1 && axil_rready === 1'b1;
-+    if (read_taken) begin
-+      read_edge = core_edge;
-+      read_high_edges = cfg_high_edges;
-+    end
++    if (read_taken) read_high_edges = cfg_high_edges;
  
-     // no transfer while the logic behind the port is in reset: ready flops clear one cfg cycle
-     // before the logic behind them
-@@ -3063,9 +3184,15 @@
+     // The read data comes with axil_rvalid at the first cfg_clk edge after the address, which
+     // this monitor sees at the edge after that, since it samples every output before its edge
+@@ -3330,9 +3443,15 @@
        int counters [$];
        int flag_seen [ERROR_COUNTERS][SWEEP_EDGES];
        int count_seen [ERROR_COUNTERS][SWEEP_EDGES];
@@ -183,7 +176,7 @@
        progress($sformatf("ERRORS and each %s counter read at each edge from %0d to %0d around its first event",
                           kind_name(kind), first, last));
        if (last - first >= SWEEP_EDGES) mismatch("testbench: sweep window too wide");
-@@ -3078,7 +3205,7 @@
+@@ -3345,7 +3464,7 @@
        for (int n = 0; n < LANES; n++) burst_drops[n] = -1;
  
        for (int index = first; index <= last; index++) begin
@@ -192,7 +185,7 @@
            int reference;
            logic [31:0] value;
            bit taken;
-@@ -3092,10 +3219,18 @@
+@@ -3359,10 +3478,18 @@
              write_register(counter_address(counters[i]), random32(), 4'(random32()));
              if (kind == OVFL) from_zero[counters[i] - 4 * SOURCES] = 1;
            end
@@ -213,7 +206,7 @@
              foreach (counters[i]) begin
                if (value[counters[i]] !== 1'b0 && value[counters[i]] !== 1'b1)
                  mismatch($sformatf("ERRORS reads %h around a %s event", value, kind_name(kind)));
-@@ -3151,6 +3286,38 @@
+@@ -3418,6 +3545,38 @@
        end
        progress($sformatf("ERRORS and the %s counters agree at %0d edges; first count at edge%s", kind_name(kind),
                           compared, found));
@@ -252,7 +245,7 @@
      endtask
  
      // Clear each counter of a kind at the edge at which one of its events counts. The clear
-@@ -3497,6 +3664,7 @@
+@@ -3896,6 +4055,7 @@
        foreach (saturated[i]) begin
          write_register(counter_address(saturated[i]), random32(), 4'(random32()));
          check_register(8'h0C);
@@ -260,7 +253,7 @@
          check_register(counter_address(saturated[i]));
        end
      endtask
-@@ -3652,6 +3820,12 @@
+@@ -4053,6 +4213,12 @@
        errors_each_counter();
        errors_clear_sweep();
        errors_saturation();
@@ -273,7 +266,7 @@
        apply_settings(64, 6'h3F);
        check_registers();
      endtask
-@@ -3669,6 +3843,346 @@
+@@ -4070,6 +4236,346 @@
        check_register(8'h20);
      endtask
  
@@ -422,11 +415,11 @@
 +      after = edge_floor(fall + cycles_ps(RESET_MIN)) + 1;
 +      after += after % 2;
 +      read_at(8'h08, during, value, taken);
-+      if (taken) check_status(value, kind == RESET_CORE ? STATUS_OPEN_IN_CORE_RESET : '0);
++      if (taken) check_status(value);
 +      if (taken && value[STATUS_ERR] !== expected)
 +        mismatch($sformatf("STATUS ERR during a %s: reads %b, expected %b", what, value[STATUS_ERR], expected));
 +      read_at(8'h08, after, value, taken);
-+      if (taken) check_status(value, kind == RESET_CORE ? STATUS_OPEN_IN_CORE_RESET : '0);
++      if (taken) check_status(value);
 +      if (taken && value[STATUS_ERR] !== expected)
 +        mismatch($sformatf("STATUS ERR at the first cfg_clk edge after a %s: reads %b, expected %b", what,
 +                           value[STATUS_ERR], expected));
@@ -451,7 +444,7 @@
 +      end
 +      if (read_high_edges > 6)
 +        mismatch($sformatf("STATUS read held through a %s taken %0d cfg edges after it", what, read_high_edges));
-+      check_status(axi_data, kind == RESET_ALL ? STATUS_OPEN_IN_CORE_RESET : '0);
++      check_status(axi_data);
 +      if (axi_data[STATUS_ERR] !== expected)
 +        mismatch($sformatf("STATUS ERR in the first read after a %s: reads %b, expected %b", what,
 +                           axi_data[STATUS_ERR], expected));
@@ -598,7 +591,7 @@
 +        mismatch($sformatf("testbench: a return reaches the pins at edge %0d, before the read at edge %0d", first,
 +                           after));
 +      read_at(8'h08, after, value, taken);
-+      if (taken) check_status(value, STATUS_OPEN_IN_CORE_RESET);
++      if (taken) check_status(value);
 +      if (taken && value[STATUS_ERR] !== 1'b0)
 +        mismatch($sformatf("STATUS ERR at the first cfg_clk edge after a core reset in mid-traffic: reads %b, expected 0",
 +                           value[STATUS_ERR]));
@@ -620,24 +613,18 @@
      task wait_key(int seq);
        while (next_seq <= seq) cycles(1);
      endtask
-@@ -3884,12 +4398,12 @@
-   // ---------------------------------------------------------------------
-   // Run
- 
--  // Cycles that the ERRORS checks add to a run. They lengthen its watchdog and leave the lane
--  // clocks as planned.
-+  // Cycles that the ERRORS and STATUS ERR checks add to a run. They lengthen its watchdog and
-+  // leave the lane clocks as planned.
+@@ -4289,8 +4795,8 @@
+   // clocks as planned.
    function automatic int added_cycles(string name);
      case (name)
--      "registers": return 85000;
--      "protocol": return 17000;
-+      "registers": return 95000;
-+      "protocol": return 20000;
+-      "registers": return 222000;
+-      "protocol": return 30000;
++      "registers": return 232000;
++      "protocol": return 33000;
        default: return 0;
      endcase
    endfunction
-@@ -3957,6 +4471,8 @@
+@@ -4358,6 +4864,8 @@
               test_name, outcome_count[0], outcome_count[1], outcome_count[2], window_hits, window_misses);
      $display("%s: %0d lane words at the deadline (closest %0d ps before it), %0d at the late point (closest %0d ps after it)",
               test_name, sent_deadline, deadline_margin, sent_latepoint, latepoint_margin);
