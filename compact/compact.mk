@@ -10,6 +10,9 @@ C15_CONFIG := signoff/$(TOP)_compact.toml
 C15_SIGNOFF_OUT := build/signoff/$(TOP)_compact
 C15_THREADS ?= 6
 C15_RESULTS := $(C15)/flow/results/asap7/$(TOP)/eco
+C15_FINAL := $(C15)/flow/results/asap7/$(TOP)/spare
+C15_RTL_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('compact/design.json'))['files']))")
+C15_FINAL_EQUIV := $(shell readlink -f $(BUILD))/compact/eqcheck_final
 C15_FLOW_CONFIG := $(CURDIR)/compact/config.mk
 
 # Outline and bands of the part (Plan of the latency equalizer, section Release 1.5)
@@ -42,20 +45,48 @@ $(C15_SRC)/applied: $(STAMPS)/c15_sources.sha
 
 compact-sources: $(C15_SRC)/applied
 
-# Stages of the 1.0 flow
-compact-synth compact-place compact-cts compact-route compact-equiv compact-equiv-final compact-early compact-gds \
-	compact-picture compact-units compact-views-check compact-bench: compact-sources
+# Stages of the 1.0 flow, to the routed layout before the spare pool
+compact-synth compact-place compact-cts compact-route compact-equiv compact-early compact-gds compact-views-check \
+	compact-bench: compact-sources
 	$(C15_MAKE) $(patsubst compact-%,%,$@)
 
 compact-floorplan-check: compact-sources
 	$(C15_MAKE) check-floorplan
 
-compact-own-checks compact-paths: compact-sources
-	$(C15_MAKE) -k $(patsubst compact-%,%,$@)
+# Own checks on the final layout, the pool included
+C15_OWN = OWN_DEF=$(C15_FINAL)/6_final.def OWN_NETLIST=$(C15_FINAL)/6_final.v
 
-# Hand-off views, named by file, since the 1.0 views target also builds other releases' views
-compact-views: compact-sources
-	$(C15_MAKE) $(C15)/flow/views/$(TOP).gds
+compact-own-checks compact-paths: compact-sources
+	$(C15_MAKE) -k $(patsubst compact-%,%,$@) $(C15_OWN)
+
+# Equivalence of the final netlist, the pool included, with the part's RTL
+compact-equiv-final: $(C15_FINAL_EQUIV)/pass
+
+$(C15_FINAL_EQUIV)/pass: $(C15_FINAL)/6_final.gds tools/drop_port.py
+	$(call prove_equal,$(C15_FINAL)/6_final.v,$(C15_RTL_FILES),$(C15)/synth,$(C15_FINAL_EQUIV))
+	touch $@
+
+# Pictures of the final layout and of the cells by unit
+C15_VARS = $(C15)/flow/objects/asap7/$(TOP)/base/vars.tcl
+C15_PICTURE := $(C15)/picture/final.png
+
+compact-picture: $(C15_PICTURE)
+
+$(C15_PICTURE): $(C15_FINAL)/6_final.gds flow/picture.tcl
+	mkdir -p $(@D)
+	LEQ_VARS=$(C15_VARS) LEQ_DEF=$(C15_FINAL)/6_final.def LEQ_PICTURE=$$(readlink -f $(@D))/$(@F) \
+	QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl > $(basename $@).log 2>&1 && \
+	test -f $@
+
+compact-units: $(C15)/picture/units.png
+
+$(C15)/picture/units.png: $(C15_FINAL)/6_final.gds flow/unit_picture.py
+	$(or $(PYTHON_EXE),/opt/eda/bin/python3) flow/unit_picture.py --def $(C15_FINAL)/6_final.def \
+		$(foreach lef,$(CELL_LEFS),--lef $(lef)) --plan $(C15)/flow/plan/floorplan.json \
+		--out $@ --summary $(C15)/picture/units.txt
+
+# Hand-off views, written from the final layout
+compact-views: compact-spare-views
 
 # make views builds the part's views with the others, except in the part's own make
 ifneq ($(BUILD),$(C15))
@@ -84,17 +115,35 @@ C15_LOG := $(CURDIR)/build/compact_build.log
 
 compact-build: compact-sources
 	$(C15_MAKE) gds
-	$(C15_MAKE) $(C15)/flow/views/$(TOP).gds picture units
+	$(MAKE) compact-spare-layout
+	$(MAKE) compact-views compact-picture compact-units
 
 compact-checks: compact-sources
 	status=0; \
 	echo "signoff: release 1.5, the compact part"; \
 	signoff run $(C15_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
-	$(C15_MAKE) -k own-checks || status=1; \
+	$(C15_MAKE) check-floorplan || status=1; \
+	$(MAKE) compact-own-checks || status=1; \
+	$(MAKE) compact-spare-checks || status=1; \
 	$(C15_MAKE) views-check || status=1; \
-	$(C15_MAKE) equiv-final || status=1; \
+	$(MAKE) compact-equiv-final || status=1; \
+	$(MAKE) compact-phase-drift || status=1; \
 	echo "signoff: compact part exit status $$status"; \
 	exit $$status
 
 compact-signoff: compact-build
 	$(MAKE) compact-checks
+include compact/spare.mk
+
+# Release 1.4 and the part side by side, from one make signoff
+.PHONY: compact-figures
+
+compact-figures:
+	python3 scripts/part_figures.py --names 1.4,1.5 \
+		--before-report $(R14_SIGNOFF_OUT)/report.json --before-clocks $(BUILD)/own_r14/clocks/report.txt \
+		--before-gray $(BUILD)/own_r14/gray/report.txt --before-route $(FLOW_DIR)/logs/asap7/$(TOP)/base/5_1_grt.log \
+		--before-spare $(R14)/check/spare_check.txt \
+		--after-report $(C15_SIGNOFF_OUT)/report.json --after-clocks $(C15)/own/clocks/report.txt \
+		--after-gray $(C15)/own/gray/report.txt --after-route $(C15)/flow/logs/asap7/$(TOP)/base/5_1_grt.log \
+		--after-spare $(C15_SPARE)/check/spare_check.txt \
+		--config $(C15_CONFIG) --run $(FIGURES_RUN) --out runs/compact_figures.rst

@@ -18,7 +18,11 @@ came after them and before the insertion that release 1.3 is built from.
 Rows W1 to W5 come from those trials. Rows X1 to X10 come from a review of
 the plan of release 1.4 (Plan of the latency equalizer, Release 1.4) by a
 reviewer with no part in it, who read the requirements, the interface change,
-the plan and the release 1.3 netlist before the first insertion.
+the plan and the release 1.3 netlist before the first insertion. Rows Y1 to
+Y10 come from a review of the plan of release 1.5 (Plan of the latency
+equalizer, Release 1.5) by a reviewer with no part in it, who read the
+requirements, the plan, the part's scripts and its first placement and
+routing, trial P0, before the layout that the part is built from.
 
 .. list-table::
    :header-rows: 1
@@ -722,12 +726,15 @@ the plan and the release 1.3 netlist before the first insertion.
        ``axil_rvalid`` high from that edge) does not say whether edges are
        core or ``cfg_clk`` edges, and ``ERR`` relies on it.
      - low
-     - Open. The sentence is release 1.0's and unchanged. The bench reads it
-       in core edges and checks ``ERR``, ``ERRORS`` and the counters at the
-       same edge, so ``ERR`` is held to the counters' timing whatever the
-       reading.
-     - Verification of the latency equalizer, *STATUS bit 15, release 1.4*
-       (the sweeps)
+     - The interface counts the edges in ``core_clk``: the read returns the
+       register as it stood after core edge *c* + 1, and ``axil_rvalid``
+       rises at the next ``cfg_clk`` edge, *c* + 2. ``STATUS`` bit 1 then
+       shows ``req_ready`` of cycle *c* + 1, and a ``LATENCY`` read taken
+       where the write takes effect returns the new value. The bench checks
+       all three.
+     - Verification of the latency equalizer, *Read timing and STATUS in a
+       core reset*; ``make metal-faults`` (faults ``ready_one_cycle_late``,
+       ``rvalid_one_cycle_late``, ``latency_read_stale``)
    * - X8
      - Several statements could not be checked exactly: the first read after
        ``cfg_rst_n`` was timed from the synchronizer's release, the clear of
@@ -735,10 +742,16 @@ the plan and the release 1.3 netlist before the first insertion.
        table called ``ERRORS`` release 1.1 only, and ``STATUS`` bits 0 and
        7:2 during a core reset are not stated.
      - low
-     - The interface restates the first three. Bits 0 and 7:2 during a core
-       reset stay unstated (release 1.0's text), and the bench leaves them
-       unchecked there.
-     - Interface of the latency equalizer, *ERR, from release 1.4*
+     - The interface restates the first three, and states ``STATUS`` in a
+       core reset: from the third core edge after the fall to the drain point
+       that ends RESET_WAIT, bit 0 reads 1 and bits 7:2 read 0, and the
+       drain point clears bit 0 at the edge at which ``req_ready`` rises. The
+       bench compares every field there.
+     - Interface of the latency equalizer, *ERR, from release 1.4* and
+       *STATUS in a core reset*; Verification of the latency equalizer,
+       *Read timing and STATUS in a core reset*; ``make metal-faults``
+       (faults ``pending_cleared_in_reset``, ``out_set_in_reset``,
+       ``pending_one_cycle_late``)
    * - X9
      - Software cannot tell a 1.3 part, whose bit 15 reads 0, from a 1.4 part:
        the block has no release field.
@@ -755,3 +768,86 @@ the plan and the release 1.3 netlist before the first insertion.
        its basis with the trial, the frozen table holds V9 and Pad, and the
        plan lists what the three groups keep.
      - Plan of the latency equalizer, Release 1.4
+   * - Y1
+     - The floorplan step did not run again when the part's outline
+       arguments changed, so the first layout was built on trial P0's die
+       (core 1.633:1) under the new outline's name, and the part's sign-off
+       never ran the floorplan check. P0's die also met the area goal.
+     - high
+     - The arguments are kept in a stamp file that the plan and the placement
+       inputs name, and the part's sign-off runs the floorplan check.
+     - ``make compact-floorplan-check`` (die 169.344 x 107.46 um, core
+       1.600); with the part's arguments the check fails on P0's placed
+       design, on the frozen outline and on 18 macros off their slots
+   * - Y2
+     - The plan placed the part under 15 pads of the bump array, but all 20
+       lie wholly over the die within a 1.7 x 1.1 um window.
+     - high
+     - The part sits at the window's centre, under all 20 pads (60 VDD and
+       90 VSS feed points).
+     - sign-off ``ir`` on the part
+   * - Y3
+     - The place on the array was given in the feed point script's own
+       terms, without a tolerance, and a second copy an odd number of pitches
+       away would see the nets swapped.
+     - high
+     - The plan and the integration notes give the pad centres and nets in
+       the part's coordinates, the tolerance and the parity rule.
+     - Integration notes, Compact part (release 1.5), Power and the bump
+       array
+   * - Y4
+     - The drop had no figure, and doubling the M8 and M9 straps was said to
+       halve the top mesh's resistance while M7 keeps its pitch.
+     - medium
+     - The text says that M8 and M9 halve and M7 stays. The drop is measured
+       with the doubled straps and, in a trial, with release 1.0's straps.
+     - sign-off ``ir`` on the part; run record of the compact part, trial G1
+   * - Y5
+     - The plan had no spare pool, and release 1.3's rule for a place with
+       room (at most 55% filled) leaves thousands of the part's cells with no
+       group within reach at the part's density.
+     - high
+     - The plan adds the pool by release 1.3's method. Groups by share keep
+       the 55% rule, groups added for reach may stand at up to 70%, and the
+       fix cost is read in 5 um steps. 39 groups, every unit within its
+       distance, the part signed off and its views written with the pool.
+     - ``make compact-spare-checks`` (plan, pool check with its two bad
+       inputs, ``dont_touch`` in the views); sign-off of the part
+   * - Y6
+     - That the earlier releases are unchanged was claimed but not shown,
+       and the part was missing from make signoff, make clean and CI.
+     - high
+     - make signoff compares the final DEFs of releases 1.0 to 1.4 with run
+       L23's checksums and builds, signs off and releases the part; make
+       clean and CI take it.
+     - ``make defs-check`` with ``make defs-check-selftest``; CI group
+       ``compact-ci``
+   * - Y7
+     - The routing risk lies in the table row's channels and its west end,
+       where every congestion hotspot of P0 sat, not at the north edge.
+     - medium
+     - The plan derives the table row's demand and asks for no overflow at
+       global route.
+     - the part's global route (overflow 19 tracks on M6, one gcell edge one
+       track over, 0 router violations)
+   * - Y8
+     - The plan did not show that the outline is the smallest: none of the
+       items listed binds at that size.
+     - medium
+     - The plan shows that the next smaller 1.6:1 core breaks the middle band
+       and the channel rows.
+     - Plan of the latency equalizer, Release 1.5, What limits the outline
+   * - Y9
+     - The floorplan check's utilization range and north band for the part
+       were not derived, and the check reads release 1.0's settings.
+     - low
+     - The plan gives both with their basis and says which settings the
+       check reads.
+     - Plan of the latency equalizer, Release 1.5, Layout settings
+   * - Y10
+     - Several figures were slightly off (the bands' 48.9 um, the logic's
+       share of the free core, pin steps), and no Gray figure was planned.
+     - low
+     - The plan is corrected, and the Gray bus report of the part is kept
+       with its run records.
+     - ``make compact-own-checks`` (Gray bus report at SS and FF)

@@ -1279,6 +1279,25 @@ a pad. The ``--at`` place counts from release 1.0's corner on the array.
 Every SRAM is taken at its workload power plus 0.5 mW, as in the earlier
 releases.
 
+The sign-off command measured the drop on the routed part with both grids
+under the same 20 pads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - M8 and M9 straps of each net
+     - VDD
+     - VSS
+     - Run
+   * - 10.8 um apart, as release 1.0
+     - 2.92%
+     - 3.17%, over the 3% limit (at a clock buffer of the macros)
+     - trial G1
+   * - 5.4 um apart
+     - 1.90%
+     - 2.09%
+     - run C2
+
 Layout settings
 ~~~~~~~~~~~~~~~
 
@@ -1294,6 +1313,234 @@ final DEF with run L23's. The floorplan check holds the part's placed
 utilization to 63 to 73%, around the estimate of 68.0% (P0 placed at
 65.0%), and its north band to 7 um. It reads the routing layers from
 release 1.0's settings, which the part's settings include unchanged.
+
+Spare pool
+~~~~~~~~~~
+
+The part carries a pool of spare cells, planned for its own layout by the
+method of release 1.3 (Release 1.3, Kinds to Stage). The pool is added to
+the routed part after its ECO, in a stage of its own, so no cell of the part
+moves and a later fix needs new metal and via masks only. ``STATUS`` bit 15
+comes from synthesis in the part, so no spare is in use.
+
+Each group holds release 1.3's 16 spares and three ties, 19 cells. The plan
+asks for 28 groups, as release 1.3 does, because the function and its units
+are the same, and shares them out by each unit's cell count. That gives 26
+groups by share, one fewer than release 1.3, because the source writers'
+share rounds to 6 groups instead of 7. Groups are then added until every cell
+reaches one within its unit's distance, which gives 39 groups, 741 cells
+(2.1% of the part's 35,572 cells) and 78 tie nets. By kind, the pool holds 117
+INVx1, 78 SDFHx1, 78 TIELOx1 and 39 of each other kind.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - Groups by share
+     - Groups for reach
+   * - lane 0, 1, 2
+     - 2,689 to 2,878
+     - 2 each
+     - 0
+   * - lane 3
+     - 2,915
+     - 2
+     - 1
+   * - source writers, table receivers, banks
+     - 8,077
+     - 6
+     - 1
+   * - release
+     - 3,965
+     - 3
+     - 2
+   * - intake and slot state
+     - 8,050
+     - 6
+     - 2
+   * - registers and reset synchronizers
+     - 3,566
+     - 3
+     - 6
+   * - clock trees
+     - 619
+     - 0
+     - 1
+   * - total
+     - 35,572
+     - 26
+     - 13
+
+Release 1.3 puts every group at a place with room, a square of 5.4 um that
+the cells fill to at most 55%. The part's logic fills 55% of the core that
+the macros leave, against 38% at release 1.1, and that rule fails on the
+part: with the distances below, 639 cells of the register block and the slot
+state have no such place within reach (run C1). The groups by share therefore keep the 55%
+rule, and a group added for reach may stand where the cells fill up to 70%
+(``--reach-room-fill 0.70`` of ``flow/spare_plan.py``, which release 1.3
+leaves at 55%, so its plan is unchanged). A first trial that let every group
+stand at 70% (trial C1-T1, 41 groups) failed the spare check, because the
+second flop of ``spare_g36`` in the slot state found no free site nearer than
+8.9 um and both tie nets of that group were routed up to M6. With the rule
+above, the farthest spare cell lies 3.56 um from its group's centre, as at
+release 1.3, and four cells moved over 12 rows, the farthest
+(``spare_g30_flop_b``) by 4.3 um.
+
+The cost of a fix is release 1.3's (Release 1.3, Reach), timed in steps of 5
+um instead of 10 um. At 10 um steps the register block would get 10 um, since
+an AND5 at 20 um costs 128.8 ps, and a group would then have to stand within
+5 um of the cells once its own spread is allowed for. For a fix of one spare
+the model stays as it is, because release 1.4 measured it within 15 ps
+(Release 1.4, Measured against predicted). The correction of that
+measurement applies to chains only: a fix through several spares prices
+each wire between two spares once, so a chain inside one group costs the two
+wires of the distance, the delay of each spare and the short wires inside
+the group. The distances below are derived for one spare and do not move.
+You must still time a chain before it is committed. The slack was timed on
+the routed part of run C-P1 with the project's own extraction.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Register inputs
+     - Worst slack (ps)
+     - 5th percentile (ps)
+     - AND5x1 fix (ps)
+     - Distance (um)
+   * - lane 0 to lane 3
+     - 1,349 each
+     - 168.2 to 228.5
+     - 303.3 to 382.1
+     - 188.5
+     - 40
+   * - source writers, table receivers, banks
+     - 2,612
+     - 177.5
+     - 446.4
+     - 188.5
+     - 40
+   * - release
+     - 1,665
+     - 156.9
+     - 241.0
+     - 188.5
+     - 40
+   * - intake and slot state
+     - 1,113
+     - 60.1
+     - 156.9
+     - 143.1
+     - 25
+   * - registers and reset synchronizers
+     - 626
+     - 58.6
+     - 127.5
+     - 114.8
+     - 15
+   * - clock trees
+     - none
+     -
+     -
+     -
+     - 40
+
+The spare check measures every cell's reach to the farthest cell of the
+nearest complete group on the final layout. Release 1.4 spent three groups of
+release 1.3's register block (Release 1.4, The pool after the change), so 492
+of that unit's cells lie beyond its 20 um, with no complete group in reach of
+some of them. The part's pool is complete. Its register block and slot state
+have shorter distances than release 1.3's, because their 5th-percentile slack
+is lower (127.5 and 156.9 ps against 144.4 and 178.9 ps), and every cell
+meets them. The register block now reaches a complete group within 12.61 um,
+nearer than release 1.3 did before the change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Release 1.3, run L21
+     - Release 1.3 after release 1.4
+     - Release 1.5, run C1
+   * - lane 0 to lane 3
+     - 40 um, largest 32.08 to 36.61 um
+     - 40 um, largest 32.08 to 36.61 um
+     - 40 um, largest 30.83 to 36.61 um, fewest 1, median 2 or 3
+   * - source writers, table receivers, banks
+     - 40 um, largest 36.34 um
+     - unchanged
+     - 40 um, largest 37.15 um, fewest 1, median 3
+   * - release
+     - 40 um, largest 35.32 um
+     - unchanged
+     - 40 um, largest 37.37 um, fewest 1, median 7
+   * - intake and slot state
+     - 30 um, largest 25.97 um
+     - unchanged
+     - 25 um, largest 22.22 um, fewest 1, median 3
+   * - registers and reset synchronizers
+     - 20 um, largest 17.06 um
+     - 20 um, largest 23.54 um, 492 cells beyond
+     - 15 um, largest 12.61 um, fewest 1, median 3
+   * - clock trees
+     - 40 um, largest 33.24 um
+     - 40 um, largest 33.45 um
+     - 40 um, largest 33.99 um, fewest 1, median 3
+
+Each entry gives the distance and the largest reach. For the part it also
+gives the fewest and the median number of complete groups within the
+distance of a cell.
+
+The ties, names, scan and clock rules are release 1.3's (Release 1.3, Ties,
+Names, and Scan and clocks). On the final layout of run C1 all 1,560 spare
+inputs are on their own group's low ties, all 663 spare outputs and high ties
+are open, the longest of the 78 tie nets is ``spare_g04_low_a`` at 10.93 um,
+and the highest tie layer is M4. The stage marks every spare, tie cell and
+tie net ``dont_touch`` in the database, and the hand-off views written from
+the layout with the pool keep 741 of 741 spare cells and 78 of 78 tie nets
+in both modes' constraints. You find the groups with ``get_cells spare_g*``,
+and the spare list of the part (``runs/spare_list_compact.rst``) gives each
+group's centre and cells.
+
+``make compact-spare-layout`` runs release 1.3's stage
+(``flow/spare_cells.tcl``) on the part's routed and ECO'd database in a flow
+variant of its own (``spare``), then the flow's final report and GDS, and
+then times both modes with the path script, which fails on a negative slack
+in any group. ``make compact-spare-checks`` derives the plan again and fails
+if the committed ``compact/spare_groups.json`` or ``compact/spare_groups.tcl``
+differs, runs the spare check and its two bad inputs, and checks the
+``dont_touch`` marks in the views. Without the groups of lane 0 the check
+finds 968 lane 0 cells out of reach, the first ``_34194_`` at 45.71 um, and
+with ``spare_g00_and5/E`` off its tie it reports that pin on no net.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (run C1)
+     - Before the pool
+     - With the pool
+   * - setup, the stage's own session at SS and FF
+     - 30.3 ps
+     - 30.3 ps
+   * - hold, the stage's own session at SS and FF
+     - 3.1 ps
+     - 3.1 ps
+   * - ``func`` setup at SS, worst group (``core_clk`` registers)
+     - +58.6 ps
+     - +58.6 ps
+   * - ``func`` hold at FF, worst group (``core_clk`` registers)
+     - +5.9 ps
+     - +6.0 ps
+   * - ``shift`` hold at FF, worst group (shift ports)
+     - +3.5 ps
+     - +3.5 ps
+   * - router violations, incremental detailed route
+     - 88 at the first pass
+     - 0 after the fourth pass
+
+The path script moved no group by more than 0.5 ps. The sign-off command has
+not yet been run on the layout with the pool.
 
 Attempts
 ~~~~~~~~
@@ -1316,7 +1563,13 @@ well-founded outlines that miss the goal end the attempt.
        so P0 was also routed once: +30.7 ps of setup, 0 router violations.
    * - P1
      - die 169.344 x 107.46 um (18,198 um2), core at 1.600
-     - the part's outline
+     - the part's outline. Placed at 64.9% with 89.0 ps of setup slack at
+       SS and an overflow of 28 at the check's global route; after the
+       trees, global route left 19 tracks of overflow on M6 (one gcell edge
+       one track over capacity, at a table macro's pin edge), and detailed
+       routing ended with 0 violations. The sign-off command passed every
+       check of the specification on it (run C2): setup +58.6 ps at SS, hold
+       +5.95 ps at FF in ``func`` and +3.49 ps in ``shift``.
 
 RTL freeze
 ----------

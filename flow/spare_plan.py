@@ -157,8 +157,8 @@ def weighted_centres(points, count):
     return centres
 
 
-def roomy_places(cells, sizes, die):
-    """Bin centres whose surrounding window is at most ROOM_FILL occupied, macros counted full"""
+def roomy_places(cells, sizes, die, fill=ROOM_FILL):
+    """Bin centres whose surrounding window is at most fill occupied, macros counted full"""
     columns = int(die[2] / SEARCH_STEP) + 1
     rows = int(die[3] / SEARCH_STEP) + 1
     used = numpy.zeros((columns, rows))
@@ -184,7 +184,7 @@ def roomy_places(cells, sizes, die):
     for column in range(half, columns - half):
         for row in range(half, rows - half):
             window = used[column - half:column + half + 1, row - half:row + half + 1]
-            if window.sum() <= ROOM_FILL * window.size * SEARCH_STEP ** 2 and window.max() < SEARCH_STEP ** 2:
+            if window.sum() <= fill * window.size * SEARCH_STEP ** 2 and window.max() < SEARCH_STEP ** 2:
                 places.append(((column + 0.5) * SEARCH_STEP, (row + 0.5) * SEARCH_STEP))
     return numpy.array(places)
 
@@ -207,6 +207,9 @@ def main():
     parser.add_argument("--cost", required=True, help="cost of a fix by kind and distance, SS")
     parser.add_argument("--groups", type=int, required=True, help="groups shared out by cell count")
     parser.add_argument("--run", required=True)
+    parser.add_argument("--layout", default="release 1.1", help="the layout planned, as the header names it")
+    parser.add_argument("--reach-room-fill", type=float, default=ROOM_FILL,
+                        help="largest fill of a place with room for a group added for reach")
     parser.add_argument("--json", required=True)
     parser.add_argument("--tcl", required=True)
     args = parser.parse_args()
@@ -231,6 +234,11 @@ def main():
     # Places with room for a group beside the cells
     places = roomy_places(cells, sizes, die)
     print(f"spare plan: {len(places)} places with room for a group")
+    candidates = places
+    if args.reach_room_fill != ROOM_FILL:
+        candidates = roomy_places(cells, sizes, die, args.reach_room_fill)
+        print(f"spare plan: {len(candidates)} places with room for a group added for reach, "
+              f"at most {args.reach_room_fill:.0%} filled")
 
     # Share the groups out by each unit's cell count
     counts = {unit: int(numpy.sum(units == unit)) for unit in distances}
@@ -245,7 +253,6 @@ def main():
         print(f"spare plan: {unit}: {counts[unit]} cells, {share} groups by share")
 
     # Add groups until every cell reaches one within its unit's distance
-    candidates = places
     centres = [numpy.array([group["x"], group["y"]]) for group in groups]
     left = uncovered(points, limits, centres)
     while left.any():
@@ -271,7 +278,7 @@ def main():
     ties = tie_assignment()
     cells_per_group = len(KINDS) + len(TIES)
     plan = {
-        "generated_by": f"flow/spare_plan.py --groups {args.groups} from the release 1.1 layout of run {args.run}; do not edit",
+        "generated_by": f"flow/spare_plan.py --groups {args.groups} from the {args.layout} layout of run {args.run}; do not edit",
         "kinds": [{"kind": kind, "master": master, "inputs": inputs, "output": output}
                   for kind, master, inputs, output in KINDS],
         "ties": [{"kind": kind, "master": master, "output": output,

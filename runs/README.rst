@@ -410,6 +410,52 @@ runs with.
      - 6,052 / 6,069 / 4,979 / 6,152 / 6,152 cells (sign-off)
      - 35,650 / 35,831 / 31,884 / 35,831 / 35,831 placed, releases 1.3 and
        1.4 with 722 spare cells
+   * - C-P0
+     - release 1.5, the compact part: first outline, die 170.964 x 106.38 um
+       at 1.6:1 (core 1.633:1); routed once since the plan ignored its
+       arguments
+     - routed; the floorplan check fails the core aspect
+     - +38.1 placed, +30.7 routed
+     - 0
+     - +7.4
+     - 15 (placement check)
+     - 0
+     - 18,187 die
+     - 31,026 placed
+   * - C-P1
+     - release 1.5: die 169.344 x 107.46 um, core 165.024 x 103.14 um at
+       1.600, 15 pads planned
+     - routed and filled, floorplan check passes
+     - +89.0 placed, +30.3 routed
+     - 0
+     - +3.1
+     - 28 (placement check), 19 after the trees
+     - 0
+     - 18,198 die
+     - 31,047 placed
+   * - C2
+     - C-P1's layout signed off with all 20 pads over the die and the M8 and
+       M9 straps 5.4 um apart
+     - sign-off: every check passed but ``record`` (no row yet); drop 1.90%
+       VDD, 2.09% VSS
+     - +58.6 (sign-off)
+     - 0
+     - +5.95 func, +3.49 shift at FF (sign-off)
+     - 
+     - 0
+     - 6,040 cells (sign-off)
+     - 35,572 placed
+   * - G1
+     - C-P1 with release 1.0's M8 and M9 straps (10.8 um), same 20 pads:
+       layout, then sign-off's power and drop checks only
+     - drop FAIL: 2.92% VDD, 3.17% VSS (limit 3%)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
 
 Records
 -------

@@ -69,11 +69,73 @@ def gray_figures(path):
     return spread, bit, data
 
 
+def route_overflow(path):
+    """Total overflow of the final global route, from the router's congestion report."""
+    total = None
+    for line in read_lines(path):
+        words = line.split()
+        if len(words) >= 8 and words[0] == "Total" and words[-2] == "/" and words[-4] == "/":
+            total = int(words[-1])
+    if total is None:
+        sys.exit(f"figures: {path} has no congestion report")
+    return total
+
+
+def spare_reach(path):
+    """Largest reach and its limit for each unit of the pool check's reach table."""
+    reach = {}
+    rules = 0
+    for line in read_lines(path):
+        if line.startswith("====="):
+            rules += 1
+            continue
+        if rules == 2:
+            columns = re.split(r"\s{2,}", line.strip())
+            if len(columns) < 4:
+                sys.exit(f"figures: unreadable reach line in {path}: {line}")
+            reach[columns[0]] = (float(columns[3]), float(columns[2]))
+    if not reach:
+        sys.exit(f"figures: {path} has no reach table")
+    return reach
+
+
+def drop_by_rail(report):
+    """Static drop of each rail from the sign-off report's drop check."""
+    rails = {}
+    for item in report.get("checks", {}).get("ir", {}).get("items", []):
+        match = re.match(r"drop/(\w+)$", item.get("name", ""))
+        value = re.match(r"\s*([\d.]+) %", item.get("text", ""))
+        if match and value:
+            rails[match.group(1)] = float(value.group(1))
+    if set(rails) != {"VDD", "VSS"}:
+        sys.exit("figures: the sign-off report lacks the drop of VDD and VSS")
+    return rails
+
+
 def part(args, prefix):
     verdict, figures = load_figures(getattr(args, f"{prefix}_report"))
     clocks = clock_figures(getattr(args, f"{prefix}_clocks"))
     gray = gray_figures(getattr(args, f"{prefix}_gray"))
     return verdict, figures, clocks, gray
+
+
+def detail_rows(args, prefix, figures):
+    """Wiring, drop by rail, clock network power and the spare pool's reach."""
+    with open(getattr(args, f"{prefix}_report")) as handle:
+        rails = drop_by_rail(json.load(handle))
+    get = figures.get
+    table = [
+        ("Flops at synthesis", f"{get('registers'):,}"),
+        ("Wire length (um)", f"{get('wire_length_um'):,.0f}"),
+        ("Vias", f"{get('vias'):,}"),
+        ("Global route overflow (tracks)", f"{route_overflow(getattr(args, f'{prefix}_route'))}"),
+        ("Static drop, VDD / VSS (%)", f"{rails['VDD']:.2f} / {rails['VSS']:.2f}"),
+        ("Power, clock network (mW)", f"{get('clock_power_mw'):.2f}"),
+        ("Power, other standard cells (mW)", f"{get('sequential_power_mw') + get('combinational_power_mw'):.2f}"),
+    ]
+    for unit, (largest, limit) in spare_reach(getattr(args, f"{prefix}_spare")).items():
+        table.append((f"Spare reach, {unit} (um, limit {limit:g})", f"{largest:.2f}"))
+    return table
 
 
 def rows(figures, clocks, gray, macro_mw):
@@ -117,6 +179,8 @@ def main():
         parser.add_argument(f"--{prefix}-report", required=True)
         parser.add_argument(f"--{prefix}-clocks", required=True)
         parser.add_argument(f"--{prefix}-gray", required=True)
+        parser.add_argument(f"--{prefix}-route", help="global route log, for the detail rows")
+        parser.add_argument(f"--{prefix}-spare", help="spare pool check report, for the detail rows")
     parser.add_argument("--names", default="1.1,1.2")
     parser.add_argument("--config", required=True, help="sign-off configuration that adds power to each SRAM")
     parser.add_argument("--run", required=True)
@@ -133,6 +197,14 @@ def main():
     after = part(args, "after")
     before_rows = rows(*before[1:], args.macro_mw)
     after_rows = rows(*after[1:], args.macro_mw)
+    detail = [getattr(args, f"{prefix}_{kind}") for prefix in ("before", "after") for kind in ("route", "spare")]
+    if any(detail):
+        if not all(detail):
+            sys.exit("figures: the detail rows need the route log and the spare report of both parts")
+        before_rows += detail_rows(args, "before", before[1])
+        after_rows += detail_rows(args, "after", after[1])
+        if [label for label, _ in before_rows] != [label for label, _ in after_rows]:
+            sys.exit("figures: the two spare reports name different units")
 
     title = f"Release {names[0]} and release {names[1]} side by side"
     lines = [
