@@ -13,6 +13,20 @@ leq,setup_slack_ns,0.062959
 leq,synth_cells,27036
 leq,timed_endpoints,43626
 leq,wire_length_um,283956
+leq_compact,bench_mkeys_per_s,1066.67
+leq_compact,cell_area_um2,6124.46
+leq_compact,core_area_um2,17020.6
+leq_compact,die_area_um2,18197.7
+leq_compact,excepted_endpoints,1900
+leq_compact,exceptions,18
+leq_compact,hold_slack_ns,0.003456
+leq_compact,max_delays_ns,1.5
+leq_compact,period_ns,0.9375
+leq_compact,power_mw,108.814
+leq_compact,setup_slack_ns,0.058581
+leq_compact,synth_cells,27126
+leq_compact,timed_endpoints,43626
+leq_compact,wire_length_um,275091
 leq_d4,bench_mkeys_per_s,1066.67
 leq_d4,cell_area_um2,4979.03
 leq_d4,core_area_um2,19404.5
