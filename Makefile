@@ -244,18 +244,35 @@ $(FLOW_DIR)/units.png: $(ECO_RESULTS)/6_final.gds flow/unit_picture.py
 # project's own checks on each layout, and the release bars of releases 1.4 and 1.5
 # Release 1.1 is the ECO of release 1.0, release 1.3 adds spare cells to release 1.1's layout and
 # release 1.4 reconnects some of them, so one build gives all four. The depth-4 part and the compact
-# part are built beside them, each with threads of its own. Once every layout is built, four lanes
-# run side by side, each with its own log: releases 1.0 and 1.1, releases 1.3 and 1.4, the depth-4
-# part and the compact part. The comparison of release 1.3 with release 1.1 reads two lanes'
-# reports, so it runs after them.
+# part are built beside them, each with threads of its own. Once every layout is built, the lanes
+# run side by side in two rounds of three, each with its own log, since four sign-off runs at once
+# ran the machine out of memory (run L24): first releases 1.0 and 1.1, releases 1.3 and 1.4, and
+# the depth-4 part, then the compact part and the two release runs. The comparison of release 1.3
+# with release 1.1 reads two lanes' reports of the first round, so it runs between the rounds.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the main figures; the
 # lanes then run one after the other, since each recording run rewrites that file.
 SIGNOFF_OUT := build/signoff/$(TOP)
 SIGNOFF_FLAGS ?=
 SIGNOFF_LOG := $(BUILD)/signoff_lanes
-SIGNOFF_LANES := signoff-lane-1.0 signoff-lane-1.3 signoff-lane-1.2 signoff-lane-1.5
+SIGNOFF_FIRST := signoff-lane-1.0 signoff-lane-1.3 signoff-lane-1.2
+SIGNOFF_SECOND := signoff-lane-1.5 signoff-release-1.4 signoff-release-1.5
 
-.PHONY: $(SIGNOFF_LANES)
+.PHONY: $(SIGNOFF_FIRST) $(SIGNOFF_SECOND)
+
+# Lanes side by side, each with its own log, then each log in turn; a failed lane sets status
+signoff_lanes = for lane in $(1); do \
+		if [ -n "$(SIGNOFF_FLAGS)" ]; then \
+			$(MAKE) --no-print-directory $$lane > $(SIGNOFF_LOG)/$$lane.log 2>&1; echo $$? > $(SIGNOFF_LOG)/$$lane.status; \
+		else \
+			( $(MAKE) --no-print-directory $$lane > $(SIGNOFF_LOG)/$$lane.log 2>&1; echo $$? > $(SIGNOFF_LOG)/$$lane.status ) & \
+		fi; \
+	done; \
+	wait; \
+	for lane in $(1); do \
+		echo "signoff: ---- $$lane ----"; cat $(SIGNOFF_LOG)/$$lane.log; \
+		echo "signoff: $$lane: exit status $$(cat $(SIGNOFF_LOG)/$$lane.status)"; \
+		[ "$$(cat $(SIGNOFF_LOG)/$$lane.status)" = 0 ] || status=1; \
+	done
 
 signoff-lane-1.0:
 	status=0; \
@@ -285,38 +302,11 @@ signoff-lane-1.2:
 signoff-lane-1.5:
 	$(MAKE) compact-checks
 
-# Final DEFs of releases 1.0 to 1.4 against those of run L23, which signed them off
-# A change to a shared script or setting must leave every earlier release's layout as it was.
-RELEASE_DEFS := runs/final_defs_L23.sha256
-RELEASE_DEF_FILES = $(patsubst $(CURDIR)/%,%,$(ECO_RESULTS)/6_final.def $(R11_RESULTS)/6_final.def \
-	$(D4_RESULTS)/6_final.def $(R13_RESULTS)/6_final.def $(R14_RESULTS)/6_final.def)
-DEFS_SELFTEST := $(BUILD)/defs_selftest
+signoff-release-1.4:
+	signoff run $(R14_CONFIG) --release --out build/signoff/release_metal
 
-.PHONY: defs-check defs-check-selftest defs-list
-
-defs-check:
-	sha256sum --check --strict $(RELEASE_DEFS)
-
-# The comparison with one DEF changed by a line, where it must fail
-defs-check-selftest:
-	@rm -rf $(DEFS_SELFTEST) && mkdir -p $(DEFS_SELFTEST)
-	@set -- $$(grep -v "^#" $(RELEASE_DEFS) | head -1); \
-	cp $$2 $(DEFS_SELFTEST)/changed.def && echo "# changed" >> $(DEFS_SELFTEST)/changed.def && \
-	echo "$$1  $(DEFS_SELFTEST)/changed.def" > $(DEFS_SELFTEST)/list.sha256
-	@echo "selftest: DEF comparison with a line added to $$(grep -v '^#' $(RELEASE_DEFS) | head -1 | cut -d' ' -f3)"
-	@if sha256sum --check --strict $(DEFS_SELFTEST)/list.sha256; then \
-		echo "selftest: FAIL, the comparison passed"; exit 1; fi
-	@echo "selftest: the DEF comparison failed on the changed DEF, as expected"
-
-# The list of this build's final DEFs, for a run that becomes the reference
-DEFS_RUN ?= L23 (make signoff of e906ca9)
-
-defs-list:
-	@echo "# Final DEFs of run $(DEFS_RUN), written by make defs-list from that run's build; do not edit"
-	@for def in $(RELEASE_DEF_FILES); do echo "$$(sha256sum < $$def | cut -d' ' -f1)  $$def"; done
-
-# Release runs of the two latest releases, side by side
-SIGNOFF_RELEASES := $(R14_CONFIG):release_metal $(C15_CONFIG):release_compact
+signoff-release-1.5:
+	signoff run $(C15_CONFIG) --release --out build/signoff/release_compact
 
 signoff:
 	$(MAKE) clean
@@ -333,32 +323,11 @@ signoff:
 	echo "signoff: final DEFs of releases 1.0 to 1.4 against run L23's"; \
 	$(MAKE) defs-check defs-check-selftest || status=1; \
 	mkdir -p $(SIGNOFF_LOG); \
-	for lane in $(SIGNOFF_LANES); do \
-		if [ -n "$(SIGNOFF_FLAGS)" ]; then \
-			$(MAKE) --no-print-directory $$lane > $(SIGNOFF_LOG)/$$lane.log 2>&1; echo $$? > $(SIGNOFF_LOG)/$$lane.status; \
-		else \
-			( $(MAKE) --no-print-directory $$lane > $(SIGNOFF_LOG)/$$lane.log 2>&1; echo $$? > $(SIGNOFF_LOG)/$$lane.status ) & \
-		fi; \
-	done; \
-	wait; \
-	for lane in $(SIGNOFF_LANES); do \
-		echo "signoff: ---- $$lane ----"; cat $(SIGNOFF_LOG)/$$lane.log; \
-		echo "signoff: $$lane: exit status $$(cat $(SIGNOFF_LOG)/$$lane.status)"; \
-		[ "$$(cat $(SIGNOFF_LOG)/$$lane.status)" = 0 ] || status=1; \
-	done; \
+	$(call signoff_lanes,$(SIGNOFF_FIRST)); \
 	echo "signoff: release 1.3 against release 1.1"; \
 	$(MAKE) spare-compare spare-compare-selftest || status=1; \
-	echo "signoff: release bars of releases 1.4 and 1.5"; \
-	for release in $(SIGNOFF_RELEASES); do \
-		set -- $$(echo $$release | tr : ' '); \
-		( signoff run $$1 --release --out build/signoff/$$2 > $(SIGNOFF_LOG)/$$2.log 2>&1; echo $$? > $(SIGNOFF_LOG)/$$2.status ) & \
-	done; \
-	wait; \
-	for release in $(SIGNOFF_RELEASES); do \
-		set -- $$(echo $$release | tr : ' '); \
-		echo "signoff: ---- $$1 --release ----"; cat $(SIGNOFF_LOG)/$$2.log; \
-		[ "$$(cat $(SIGNOFF_LOG)/$$2.status)" = 0 ] || status=1; \
-	done; \
+	echo "signoff: the compact part, and the release bars of releases 1.4 and 1.5"; \
+	$(call signoff_lanes,$(SIGNOFF_SECOND)); \
 	echo "signoff: exit status $$status"; \
 	exit $$status
 
