@@ -245,8 +245,8 @@ $(FLOW_DIR)/units.png: $(ECO_RESULTS)/6_final.gds flow/unit_picture.py
 # Release 1.1 is the ECO of release 1.0, release 1.3 adds spare cells to release 1.1's layout and
 # release 1.4 reconnects some of them, so one build gives all four. The depth-4 part and the compact
 # part are built beside them, each with threads of its own. Once every layout is built, the lanes
-# run side by side in two rounds of three, each with its own log, since four sign-off runs at once
-# ran the machine out of memory (run L24): first releases 1.0 and 1.1, releases 1.3 and 1.4, and
+# run side by side in two rounds of three, each with its own log, which keeps the peak of disk and
+# memory near run L23's: first releases 1.0 and 1.1, releases 1.3 and 1.4, and
 # the depth-4 part, then the compact part and the two release runs. The comparison of release 1.3
 # with release 1.1 reads two lanes' reports of the first round, so it runs between the rounds.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the main figures; the
