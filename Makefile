@@ -274,6 +274,36 @@ signoff_lanes = for lane in $(1); do \
 		[ "$$(cat $(SIGNOFF_LOG)/$$lane.status)" = 0 ] || status=1; \
 	done
 
+# Final DEFs of releases 1.0 to 1.4 against those of run L23, which signed them off
+# A change to a shared script or setting must leave every earlier release's layout as it was.
+RELEASE_DEFS := runs/final_defs_L23.sha256
+RELEASE_DEF_FILES = $(patsubst $(CURDIR)/%,%,$(ECO_RESULTS)/6_final.def $(R11_RESULTS)/6_final.def \
+	$(D4_RESULTS)/6_final.def $(R13_RESULTS)/6_final.def $(R14_RESULTS)/6_final.def)
+DEFS_SELFTEST := $(BUILD)/defs_selftest
+
+.PHONY: defs-check defs-check-selftest defs-list
+
+defs-check:
+	sha256sum --check --strict $(RELEASE_DEFS)
+
+# The comparison with one DEF changed by a line, where it must fail
+defs-check-selftest:
+	@rm -rf $(DEFS_SELFTEST) && mkdir -p $(DEFS_SELFTEST)
+	@set -- $$(grep -v "^#" $(RELEASE_DEFS) | head -1); \
+	cp $$2 $(DEFS_SELFTEST)/changed.def && echo "# changed" >> $(DEFS_SELFTEST)/changed.def && \
+	echo "$$1  $(DEFS_SELFTEST)/changed.def" > $(DEFS_SELFTEST)/list.sha256
+	@echo "selftest: DEF comparison with a line added to $$(grep -v '^#' $(RELEASE_DEFS) | head -1 | cut -d' ' -f3)"
+	@if sha256sum --check --strict $(DEFS_SELFTEST)/list.sha256; then \
+		echo "selftest: FAIL, the comparison passed"; exit 1; fi
+	@echo "selftest: the DEF comparison failed on the changed DEF, as expected"
+
+# The list of this build's final DEFs, for a run that becomes the reference
+DEFS_RUN ?= L23 (make signoff of e906ca9)
+
+defs-list:
+	@echo "# Final DEFs of run $(DEFS_RUN), written by make defs-list from that run's build; do not edit"
+	@for def in $(RELEASE_DEF_FILES); do echo "$$(sha256sum < $$def | cut -d' ' -f1)  $$def"; done
+
 signoff-lane-1.0:
 	status=0; \
 	echo "signoff: release 1.0"; \
