@@ -752,6 +752,27 @@ the part so that its pads fall there, within 0.85 um east or west and 0.57
 um north or south. A copy placed an odd number of pad pitches away would
 find ``VDD`` and ``VSS`` swapped, which was not analysed.
 
+Spare cells
+~~~~~~~~~~~
+
+The part carries a pool of its own: 39 groups of release 1.3's 16 spare
+kinds and three ties, 741 cells and 78 tie nets, none in use. The rules of
+release 1.3 hold for it (Spare cells, release 1.3): you find the groups with
+``get_cells spare_g*``, every spare and tie net is ``dont_touch`` in the
+database and in both modes' written constraints, and the spare list
+(``runs/spare_list_compact.rst``) gives each group's centre and cells. The
+part's group names and places are its own, so a fix planned on an earlier
+release does not carry over.
+
+Views
+~~~~~
+
+``make compact-views`` writes the part's views into
+``build/compact/flow/views`` from its final layout, the pool included, with
+the same files and names as release 1.0's, and the part's sign-off reads
+them back (``make compact-views-check`` reads them against the part's plan).
+``make views`` builds them with the other releases' views.
+
 What was not analyzed
 ---------------------
 

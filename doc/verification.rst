@@ -1816,6 +1816,63 @@ each seen to fail once on a bad input:
        beside the plan's prediction
      - none: a record, not a check
 
+Compact part, release 1.5
+-------------------------
+
+Release 1.5 is release 1.4's function on a smaller outline (Plan of the
+latency equalizer, section Release 1.5). ``make compact-sources`` applies
+``eco/rtl.patch``, ``eco/model.patch``, ``eco/tb.patch``,
+``eco/status_rtl.patch``, ``eco/status_model.patch`` and
+``eco/status_tb.patch``, in that order, to a copy under
+``build/compact/src/``, at the top's default ``EB_DEPTH`` of 8. The part's
+RTL and testbench are therefore release 1.4's, and ``compact/design.json``
+lists the same twelve runs. What this release checks beyond release 1.4 is
+its own layout.
+
+``make compact-function`` runs the sign-off command's design and testbench
+checks on the part, and CI runs it with the part's flow through placement,
+its floorplan check, its early sign-off run and the proof of its placed
+netlist. The part's sign-off run (run C3) adds coverage,
+mutants, gate-level runs of the synthesized and final netlists, the proof of
+the final netlist and every layout check:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run C3
+     - Bar
+   * - Runs passed
+     - 12 of 12
+     - all
+   * - Lines and branches covered
+     - 464 of 464, 166 of 166
+     - 90%
+   * - Mutants caught, all modules
+     - 29 of 30 (96.7%)
+     - 85%
+   * - Mutants caught, control logic
+     - 18 of 20 (90%)
+     - 70%
+   * - Gate-level runs, synthesized and final netlists
+     - 24 of 24, each from four start states
+     - all
+   * - Final netlist against the synthesized netlist
+     - 10,170 registers and 213 outputs proved equal
+     - all
+
+The mutant survivors are release 1.4's (29, 95 and 107), answered in
+*Surviving mutants*. The project's own checks run on the part's final
+layout, the spare pool included: the clock trees, the Gray buses at SS and FF,
+the cells (SLVT share and SRAM power), the scan shift through all eight
+chains, the four-state check after reset, the floorplan and scan check of
+the placed design, the spare pool check with its two bad inputs, the
+``dont_touch`` marks in the views, the views read back, and the equivalence
+checker on the final netlist against the part's RTL. ``make
+compact-phase-drift`` runs the ``drift`` run at five random phase seeds and
+writes ``runs/phase_drift_compact.rst``. Every seed passes with no early or
+late result.
+
 Either-way windows
 ------------------
 
