@@ -1832,7 +1832,7 @@ its own layout.
 ``make compact-function`` runs the sign-off command's design and testbench
 checks on the part, and CI runs it with the part's flow through placement,
 its floorplan check, its early sign-off run and the proof of its placed
-netlist. The part's sign-off run (run C3) adds coverage,
+netlist. The part's sign-off runs (C3, and L27 from a clean build) add coverage,
 mutants, gate-level runs of the synthesized and final netlists, the proof of
 the final netlist and every layout check:
 

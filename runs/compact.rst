@@ -96,5 +96,13 @@ part's rows of ``signoff.csv``::
 Run L24, a clean ``make signoff`` of commit 66c65a1, rebuilt the part with
 a final DEF equal to run C3's, and then stopped in its lanes when the
 machine's disk filled. Run L27, a clean ``make signoff`` of commit 1be19fa,
-rebuilt every layout, the part's with a final DEF equal to run C3's, and had
-not ended at this commit.
+rebuilt every layout, the part's with a final DEF equal to run C3's, and
+signed it off with the other releases (run records Final sign-off)::
+
+    SIGNOFF PASS leq_compact: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS leq_compact: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+``compact_figures.rst`` gives every figure of releases 1.4 and 1.5 side by
+side from that run. Its spare reach rows for release 1.5 come from the pool
+check of run C3, on a final DEF equal byte for byte to run L27's, since run
+L27's pool check had not run when the records were written.
