@@ -519,8 +519,8 @@ runs with.
      - all six releases: ``make signoff`` from a clean checkout of 1be19fa,
        lanes in two rounds, then ``--release`` of releases 1.4 and 1.5
      - all six to GDS and views, final DEFs of 1.0 to 1.4 equal to L23's,
-       SIGNOFF PASS on all six and on both release runs; the compact part's
-       pool checks and proof still running at the commit of the records
+       SIGNOFF PASS on all six and on both release runs, every own check;
+       exit status 0 in 169 minutes
      - +63.0 (1.0, 1.1, 1.3, 1.4), +33.5 (1.2), +58.6 (1.5), sign-off
      - 0
      - +3.5 shift at FF (1.5, sign-off)

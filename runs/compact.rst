@@ -103,6 +103,4 @@ signed it off with the other releases (run records Final sign-off)::
     SIGNOFF PASS leq_compact: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 ``compact_figures.rst`` gives every figure of releases 1.4 and 1.5 side by
-side from that run. Its spare reach rows for release 1.5 come from the pool
-check of run C3, on a final DEF equal byte for byte to run L27's, since run
-L27's pool check had not run when the records were written.
+side from that run.

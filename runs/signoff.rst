@@ -17,8 +17,8 @@ and the comparison's self-test failed on a changed DEF, as it must). It then
 ran its lanes in two rounds of three, each with its own log: releases 1.0
 and 1.1, releases 1.3 and 1.4, and the depth-4 part; then the compact part
 and the release runs of releases 1.4 and 1.5. Between the rounds it
-compared release 1.3 with release 1.1. At this commit it had given every
-verdict below, and the compact part's own checks were still running.
+compared release 1.3 with release 1.1. It took 169 minutes and ended
+with exit status 0.
 
 .. list-table::
    :header-rows: 1
