@@ -12,7 +12,7 @@ C15_THREADS ?= 6
 C15_RESULTS := $(C15)/flow/results/asap7/$(TOP)/eco
 C15_FINAL := $(C15)/flow/results/asap7/$(TOP)/spare
 C15_RTL_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('compact/design.json'))['files']))")
-C15_FINAL_EQUIV := $(shell readlink -f $(BUILD))/compact/eqcheck_final
+C15_FINAL_EQUIV := $(shell readlink -f $(BUILD))/compact/equiv_final
 C15_FLOW_CONFIG := $(CURDIR)/compact/config.mk
 
 # Outline and bands of the part (Plan of the latency equalizer, section Release 1.5)
