@@ -22,7 +22,9 @@ the plan and the release 1.3 netlist before the first insertion. Rows Y1 to
 Y10 come from a review of the plan of release 1.5 (Plan of the latency
 equalizer, Release 1.5) by a reviewer with no part in it, who read the
 requirements, the plan, the part's scripts and its first placement and
-routing, trial P0, before the layout that the part is built from.
+routing, trial P0. The review came after trial P0 had been placed and
+routed, not before the part's first layout, and before the layout that the
+part is built from.
 
 .. list-table::
    :header-rows: 1
@@ -827,9 +829,19 @@ routing, trial P0, before the layout that the part is built from.
        where every congestion hotspot of P0 sat, not at the north edge.
      - medium
      - The plan derives the table row's demand and asks for no overflow at
-       global route.
-     - the part's global route (overflow 19 tracks on M6, one gcell edge one
-       track over, 0 router violations)
+       global route. Not met: the part's global route ended with 19 tracks
+       over on 19 gcell edges of M6, each one track over the capacity that
+       the 25% layer adjustment leaves and each with free tracks, 17 of them
+       at the pin edges of table macros; after timing repair one edge stayed
+       one track over, at the west pin edge of the table macro
+       ``g_source[4]`` macro 1 (103.74 to 104.31 um, 74.10 to 74.67 um). The
+       layout was kept because detailed routing ended with 0 violations and
+       the sign-off command's DRC (on its
+       sample of windows) and LVS pass; removing the overflow would
+       take a new layout and release.
+     - the part's global route in runs C2 and L27 (the same figures in
+       both); Plan of the latency equalizer, Release 1.5, Layout settings and
+       Attempts; Releases, Release 1.5, Known limitations
    * - Y8
      - The plan did not show that the outline is the smallest: none of the
        items listed binds at that size.

@@ -1233,7 +1233,8 @@ before the first layout:
   crossings of the row pass through its west end, which narrows from 82.9
   to 73.0 um in the part. In the trial layout P0 every congestion hotspot of
   global route lay at a table macro's pin edge or in that west end, and none
-  in the north band. Global route must end with no overflow.
+  in the north band. Global route must end with no overflow. The part
+  does not meet this: see Layout settings below.
 * Lane band and Gray buses. The lane band falls from 19.44 to 17.28 um.
   Its 2,271 um2 of placed lane logic (every flop at its scan twin's area)
   would fill 80% of it, so the read side keeps sitting in its macros'
@@ -1313,6 +1314,19 @@ final DEF with run L23's. The floorplan check holds the part's placed
 utilization to 63 to 73%, around the estimate of 68.0% (P0 placed at
 65.0%), and its north band to 7 um. It reads the routing layers from
 release 1.0's settings, which the part's settings include unchanged.
+
+The rule that global route end with no overflow is not met. The part's
+global route (runs C2 and L27) ended with 19 tracks over on 19 gcell
+edges, all on M6, each one track over the capacity that the flow's 25%
+layer adjustment leaves and each with free tracks; 17 of them lie at the
+pin edges of the upper row's table macros, and two in the north band.
+After timing repair the incremental global route left one edge one track
+over, at the west pin edge of the table macro ``g_source[4]`` macro 1
+(103.74 to 104.31 um by 74.10 to 74.67 um). The layout was kept for
+release 1.5 because detailed routing ended with 0 violations and the
+sign-off command's DRC (on its sample of windows) and LVS pass on it. Removing the overflow at its
+cause, the table macros' pin edges, needs a new layout, and with it a new
+release and the part's full sign-off.
 
 Spare pool
 ~~~~~~~~~~
@@ -1565,9 +1579,10 @@ well-founded outlines that miss the goal end the attempt.
      - die 169.344 x 107.46 um (18,198 um2), core at 1.600
      - the part's outline. Placed at 64.9% with 89.0 ps of setup slack at
        SS and an overflow of 28 at the check's global route; after the
-       trees, global route left 19 tracks of overflow on M6 (one gcell edge
-       one track over capacity, at a table macro's pin edge), and detailed
-       routing ended with 0 violations. The sign-off command passed every
+       trees, global route left 19 tracks of overflow on 19 gcell edges of
+       M6, each one track over, and after timing repair one edge one track
+       over at a table macro's pin edge (Layout settings); detailed routing
+       ended with 0 violations. The sign-off command passed every
        check of the specification on it (run C2): setup +58.6 ps at SS, hold
        +5.95 ps at FF in ``func`` and +3.49 ps in ``shift``.
 

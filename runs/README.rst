@@ -1,7 +1,8 @@
 Runs
 ====
 
-Every run below was made on 2026-12-25, and L17 onwards on 2026-12-26, at
+Every run below was made on 2026-12-25, L17 onwards on 2026-12-26 and C4
+onwards on 2026-12-27, at
 the full size (EB_DEPTH = 8, 19 macros, 937.5 ps), except the depth-4 part's
 runs (D4-S1, D4-L1, D4-L2, and its part of L19 and L20), at EB_DEPTH = 4 on its own
 outline. Figures are the flow's own after extraction unless they are
@@ -476,7 +477,7 @@ runs with.
      - +58.6 (sign-off)
      - 0
      - +6.0 func, +3.5 shift at FF (sign-off)
-     - 19 (global route after the trees)
+     - 19 (global route after the trees), 1 after timing repair
      - 0
      - 6,124 cells (sign-off), 18,198 die
      - 36,313 placed
@@ -528,6 +529,18 @@ runs with.
      - 0
      - 6,124 cells (1.5, sign-off)
      - 36,313 placed (1.5, with 741 spare cells)
+   * - C4
+     - release 1.5: the final netlist's equivalence proof with its work
+       folder renamed (``make compact-equiv-final`` at e99800c, on C3's
+       routed layout in the development build)
+     - EQUIVALENT, exit status 0, in 9 seconds
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 36,313 placed (the routed netlist with the pool)
 
 Records
 -------

@@ -49,9 +49,15 @@ sit in a stamp file that the plan and the placement name.
      - 0
      - 0
 
-P1's global route after the trees ended with 19 tracks of overflow on M6.
-One gcell edge was one track over its adjusted capacity, with free tracks
-still, at the pin edge of a table macro (103.7, 70.7 um)::
+P1's global route after the trees ended with 19 tracks of overflow on 19
+gcell edges of M6, each one track over its adjusted capacity with free
+tracks still, 17 of them at the pin edges of table macros; the tightest
+area lay at the pin edge of a table macro (103.7, 70.7 um). After timing
+repair the incremental global route left one edge one track over, at the
+west pin edge of the table macro ``g_source[4]`` macro 1 (103.74 to 104.31
+um by 74.10 to 74.67 um), and detailed routing ended with 0 violations.
+This misses the plan's rule of no overflow at global route (design review
+row Y7)::
 
     [INFO GRT-0096] Final congestion report:
     M6              284336         96685           34.00%             1 /  0 / 19
