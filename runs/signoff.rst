@@ -47,6 +47,17 @@ floorplan check, the own checks, the pool checks, the views read-back, the
 final netlist's proof and the drift runs (Compact part). The command's output
 is in ``signoff_L27.txt``, ``release_L27_14.txt`` and ``release_L27_15.txt``.
 
+Run L28 repeated the same command from a clean checkout of commit a6a46ee,
+whose changes against 1be19fa are documents, run records and the neutral
+name of the work folder of the part's final equivalence proof. It ended
+with exit status 0 in 176 minutes, beside a clean CI run. Every verdict and
+every check line's count equal run L27's above; the final DEFs of releases
+1.0 to 1.4 equal run L23's checksums, the compact part's final DEF equals
+run L27's byte for byte, its final netlist's proof ran in the renamed folder
+(EQUIVALENT), and every own check passed on all six layouts. The command's
+output, the two release runs included, is in ``signoff_L28.txt``. Every
+figure in the records stays run L27's, which run L28 repeats.
+
 Release 1.4, run L23
 --------------------
 
