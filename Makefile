@@ -111,7 +111,7 @@ CI_GROUPS := ci-function ci-flow d4-ci metal-ci compact-ci
 CI_DIR := $(BUILD)/ci
 
 ci-function: function model-test bench bench-selftest depth4 formal eco-function eco-model-test d4-depth-selftest \
-	spare-function spare-check-cases
+	spare-function spare-check-cases own-pending-selftest
 
 ci-flow: place check-floorplan equiv early eco-layout eco-equiv
 
@@ -241,21 +241,21 @@ $(FLOW_DIR)/units.png: $(ECO_RESULTS)/6_final.gds flow/unit_picture.py
 		--out $@ --summary $(FLOW_DIR)/units.txt
 
 # Sign-off from a clean build: every release to GDS, the sign-off command on each, then the
-# project's own checks on each layout, and the release bars of releases 1.4 and 1.5
+# project's own checks on each layout, and the release bars of releases 1.4 and 1.6
 # Release 1.1 is the ECO of release 1.0, release 1.3 adds spare cells to release 1.1's layout and
-# release 1.4 reconnects some of them, so one build gives all four. The depth-4 part and the compact
-# part are built beside them, each with threads of its own. Once every layout is built, the lanes
-# run side by side in two rounds of three, each with its own log, which keeps the peak of disk and
-# memory near run L23's: first releases 1.0 and 1.1, releases 1.3 and 1.4, and
-# the depth-4 part, then the compact part and the two release runs. The comparison of release 1.3
+# release 1.4 reconnects some of them, so one build gives all four. The depth-4 part (release 1.7)
+# and the compact part (release 1.6) are built beside them, each with threads of its own. Once
+# every layout is built, the lanes run side by side in two rounds of three, each with its own log,
+# which keeps the peak of disk and memory near run L23's: first releases 1.0 and 1.1, releases 1.3
+# and 1.4, and the depth-4 part, then the compact part and the two release runs. The comparison of release 1.3
 # with release 1.1 reads two lanes' reports of the first round, so it runs between the rounds.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the main figures; the
 # lanes then run one after the other, since each recording run rewrites that file.
 SIGNOFF_OUT := build/signoff/$(TOP)
 SIGNOFF_FLAGS ?=
 SIGNOFF_LOG := $(BUILD)/signoff_lanes
-SIGNOFF_FIRST := signoff-lane-1.0 signoff-lane-1.3 signoff-lane-1.2
-SIGNOFF_SECOND := signoff-lane-1.5 signoff-release-1.4 signoff-release-1.5
+SIGNOFF_FIRST := signoff-lane-1.0 signoff-lane-1.3 signoff-lane-1.7
+SIGNOFF_SECOND := signoff-lane-1.6 signoff-release-1.4 signoff-release-1.6
 
 .PHONY: $(SIGNOFF_FIRST) $(SIGNOFF_SECOND)
 
@@ -274,17 +274,18 @@ signoff_lanes = for lane in $(1); do \
 		[ "$$(cat $(SIGNOFF_LOG)/$$lane.status)" = 0 ] || status=1; \
 	done
 
-# Final DEFs of releases 1.0 to 1.4 against those of run L23, which signed them off
+# Final DEFs of releases 1.0, 1.1, 1.3 and 1.4 against those of run L23, which signed them off
 # A change to a shared script or setting must leave every earlier release's layout as it was.
+# The list's line for the depth-4 part stands for release 1.2, which release 1.7 replaces in the build.
 RELEASE_DEFS := runs/final_defs_L23.sha256
 RELEASE_DEF_FILES = $(patsubst $(CURDIR)/%,%,$(ECO_RESULTS)/6_final.def $(R11_RESULTS)/6_final.def \
-	$(D4_RESULTS)/6_final.def $(R13_RESULTS)/6_final.def $(R14_RESULTS)/6_final.def)
+	$(R13_RESULTS)/6_final.def $(R14_RESULTS)/6_final.def)
 DEFS_SELFTEST := $(BUILD)/defs_selftest
 
 .PHONY: defs-check defs-check-selftest defs-list
 
 defs-check:
-	sha256sum --check --strict $(RELEASE_DEFS)
+	grep -v " build/d4/" $(RELEASE_DEFS) | sha256sum --check --strict
 
 # The comparison with one DEF changed by a line, where it must fail
 defs-check-selftest:
@@ -326,16 +327,16 @@ signoff-lane-1.3:
 	$(MAKE) metal-checks || status=1; \
 	exit $$status
 
-signoff-lane-1.2:
+signoff-lane-1.7:
 	$(MAKE) d4-checks
 
-signoff-lane-1.5:
+signoff-lane-1.6:
 	$(MAKE) compact-checks
 
 signoff-release-1.4:
 	signoff run $(R14_CONFIG) --release --out build/signoff/release_metal
 
-signoff-release-1.5:
+signoff-release-1.6:
 	signoff run $(C15_CONFIG) --release --out build/signoff/release_compact
 
 signoff:
@@ -356,7 +357,7 @@ signoff:
 	$(call signoff_lanes,$(SIGNOFF_FIRST)); \
 	echo "signoff: release 1.3 against release 1.1"; \
 	$(MAKE) spare-compare spare-compare-selftest || status=1; \
-	echo "signoff: the compact part, and the release bars of releases 1.4 and 1.5"; \
+	echo "signoff: the compact part, and the release bars of releases 1.4 and 1.6"; \
 	$(call signoff_lanes,$(SIGNOFF_SECOND)); \
 	echo "signoff: exit status $$status"; \
 	exit $$status
@@ -373,3 +374,4 @@ include metal/metal.mk
 include metal/bench.mk
 include d4/d4.mk
 include compact/compact.mk
+include mend/bench.mk

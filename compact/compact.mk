@@ -1,11 +1,12 @@
-# Release 1.5: the compact part, release 1.4's function at EB_DEPTH 8 on a smaller outline
+# Release 1.6: the compact part, release 1.4's function with the mends of the join wait and the
+# SLACK clear, at EB_DEPTH 8 on a smaller outline
 # The top-level Makefile includes this file last. The part runs the 1.0 stages in a make of
 # its own, with its build folder, sources, configuration, layout settings and outline passed down.
 
 C15 := $(CURDIR)/build/compact
 C15_SRC := $(C15)/src
 C15_PATCHES := eco/rtl.patch eco/model.patch eco/tb.patch eco/status_rtl.patch eco/status_model.patch \
-	eco/status_tb.patch
+	eco/status_tb.patch mend/rtl.patch mend/tb.patch
 C15_CONFIG := signoff/$(TOP)_compact.toml
 C15_SIGNOFF_OUT := build/signoff/$(TOP)_compact
 C15_THREADS ?= 6
@@ -29,8 +30,8 @@ C15_MAKE = $(MAKE) --no-print-directory BUILD=$(C15) DESIGN_JSON=compact/design.
 	compact-units compact-own-checks compact-views-check compact-paths compact-phase-drift compact-ci \
 	compact-build compact-checks compact-signoff compact-cts compact-route
 
-# Patched copy of the sources: the 1.0 files with release 1.1's and release 1.4's patches, at the
-# top's default EB_DEPTH of 8
+# Patched copy of the sources: the 1.0 files with release 1.1's and release 1.4's patches and the
+# mends, at the top's default EB_DEPTH of 8
 C15_SOURCES := $(shell find rtl tb model tests -type f) $(C15_PATCHES)
 $(STAMPS)/c15_sources.sha: $(C15_SOURCES)
 
@@ -106,8 +107,10 @@ compact-model-test: compact-sources
 	cd $(C15_SRC) && python3 tests/test_model.py
 
 # What CI runs on the part: sign-off's design and bench checks, its early run on the placed
-# design, the flow through global placement with the floorplan check, and the placed netlist's proof
-compact-ci: compact-function compact-model-test compact-place compact-floorplan-check compact-equiv compact-early
+# design, the flow through global placement with the floorplan check, the placed netlist's proof,
+# and the new bench runs on the RTL without the mends, where each must fail
+compact-ci: compact-function compact-model-test compact-place compact-floorplan-check compact-equiv compact-early \
+	mend-selftest
 
 # Sign-off of the part: layout to GDS with its views and pictures, then the sign-off command, the
 # own checks, the views read back and the final netlist's proof
@@ -120,7 +123,7 @@ compact-build: compact-sources
 
 compact-checks: compact-sources
 	status=0; \
-	echo "signoff: release 1.5, the compact part"; \
+	echo "signoff: release 1.6, the compact part"; \
 	signoff run $(C15_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	$(C15_MAKE) check-floorplan || status=1; \
 	$(MAKE) compact-own-checks || status=1; \
@@ -139,7 +142,7 @@ include compact/spare.mk
 .PHONY: compact-figures
 
 compact-figures:
-	python3 scripts/part_figures.py --names 1.4,1.5 \
+	python3 scripts/part_figures.py --names 1.4,1.6 \
 		--before-report $(R14_SIGNOFF_OUT)/report.json --before-clocks $(BUILD)/own_r14/clocks/report.txt \
 		--before-gray $(BUILD)/own_r14/gray/report.txt --before-route $(FLOW_DIR)/logs/asap7/$(TOP)/base/5_1_grt.log \
 		--before-spare $(R14)/check/spare_check.txt \

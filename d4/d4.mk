@@ -1,10 +1,11 @@
-# Release 1.2: the depth-4 part, built from its own sources on its own outline
+# Release 1.7: the depth-4 part with the mends of the join wait and the SLACK clear, built from its
+# own sources on its own outline
 # The top-level Makefile includes this file last. The part runs the 1.0 stages in a make of
 # its own, with its build folder, sources, configuration and outline passed down.
 
 D4 := $(CURDIR)/build/d4
 D4_SRC := $(D4)/src
-D4_PATCHES := eco/rtl.patch eco/model.patch eco/tb.patch d4/depth.patch d4/overflow.patch d4/tb.patch
+D4_PATCHES := eco/rtl.patch eco/model.patch eco/tb.patch d4/depth.patch d4/overflow.patch d4/tb.patch mend/rtl.patch mend/tb.patch
 D4_CONFIG := signoff/$(TOP)_d4.toml
 D4_SIGNOFF_OUT := build/signoff/$(TOP)_d4
 D4_DEPTH := 4
@@ -17,7 +18,7 @@ D4_OUTLINE := --die 180.468 114.48
 # The 1.0 stages with the part's inputs
 D4_MAKE = $(MAKE) --no-print-directory BUILD=$(D4) DESIGN_JSON=d4/design.json CONFIG=$(D4_CONFIG) \
 	BENCH_TB=$(D4_SRC)/tb FLOORPLAN_ARGS="$(D4_OUTLINE)" LEQ_EB_DEPTH=$(D4_DEPTH) THREADS=$(D4_THREADS) \
-	OWN_POWER=$(D4_SIGNOFF_OUT)/power/instances.tsv
+	FLOW_CONFIG=$(CURDIR)/d4/config.mk OWN_POWER=$(D4_SIGNOFF_OUT)/power/instances.tsv
 
 .PHONY: d4-sources d4-synth d4-place d4-floorplan-check d4-equiv d4-equiv-final d4-early d4-function \
 	d4-model-test d4-bench d4-drop-wait d4-drop-wait-selftest d4-depth d4-depth-selftest d4-gds d4-views \
