@@ -3,7 +3,15 @@
 source [file join [file dirname [info script]] timing_setup.tcl]
 
 # Clocks, periods and limits of the specification, in ps
-set periods {core_clk 937.5 cfg_clk 1875 qdr_rclk0 1875 qdr_rclk1 1875 rld_rclk0 1875 rld_rclk1 1875}
+# In shift mode one scan clock drives all six clock ports, so its domain holds every tree.
+if {[get_clocks -quiet scan_clk] ne ""} {
+    set mode shift
+    set periods {scan_clk 10000}
+} else {
+    set mode func
+    set periods {core_clk 937.5 cfg_clk 1875 qdr_rclk0 1875 qdr_rclk1 1875 rld_rclk0 1875 rld_rclk1 1875}
+}
+puts "check: $mode mode"
 set insertion_limit 350.0
 set skew_limit 80.0
 
@@ -104,8 +112,19 @@ if {[info exists inverted_pins]} {
     }
 }
 
-# Tabulate each clock at each corner
+# Tabulate the pins of one kind of one clock at one corner: earliest, latest, spread, latest pin
+proc spread_line {kind name scene} {
+    set sorted [lsort -real -index 0 [dict get $::times [list $kind $name $scene]]]
+    lassign [lindex $sorted 0] earliest
+    lassign [lindex $sorted end] latest latest_pin
+    format "%-10s %-6s %9d %10.1f %10.1f %8.1f  %s" $name $scene [llength $sorted] $earliest $latest \
+        [expr {$latest - $earliest}] $latest_pin
+}
+
+# Tabulate each clock at each corner, registers and macros apart
 set lines {}
+lappend lines "Mode: $mode"
+lappend lines ""
 lappend lines "Registers (arrival of the rising edge without derates, ps)"
 lappend lines [format "%-10s %-6s %9s %10s %10s %8s  %s" clock corner pins earliest latest skew "latest pin"]
 foreach {name period} $periods {
@@ -114,32 +133,51 @@ foreach {name period} $periods {
             miss "no register clock pin is reached by $name at $scene"
             continue
         }
-        set sorted [lsort -real -index 0 [dict get $times [list register $name $scene]]]
-        lassign [lindex $sorted 0] earliest
+        lappend lines [spread_line register $name $scene]
+    }
+}
+lappend lines ""
+lappend lines "Macro clock pins (ps)"
+lappend lines [format "%-10s %-6s %9s %10s %10s %8s  %s" clock corner pins earliest latest spread "latest pin"]
+foreach {name period} $periods {
+    foreach scene {ss ff} {
+        if {[dict exists $times [list macro $name $scene]]} {
+            lappend lines [spread_line macro $name $scene]
+        }
+    }
+}
+
+# Judge each domain over every clock pin that it reaches, macro clock pins included
+lappend lines ""
+lappend lines "Domains, every register and macro clock pin (ps)"
+lappend lines [format "%-10s %-6s %9s %10s %10s %8s  %s" clock corner pins earliest latest skew "latest pin, then earliest pin"]
+foreach {name period} $periods {
+    foreach scene {ss ff} {
+        set all {}
+        foreach kind {register macro} {
+            if {![dict exists $times [list $kind $name $scene]]} continue
+            foreach entry [dict get $times [list $kind $name $scene]] {
+                lappend all [list {*}$entry $kind]
+            }
+        }
+        if {![llength $all]} continue
+        set sorted [lsort -real -index 0 $all]
+        lassign [lindex $sorted 0] earliest earliest_pin earliest_kind
         lassign [lindex $sorted end] latest latest_pin
         set skew [expr {$latest - $earliest}]
-        lappend lines [format "%-10s %-6s %9d %10.1f %10.1f %8.1f  %s" $name $scene [llength $sorted] $earliest $latest $skew $latest_pin]
+        lappend lines [format "%-10s %-6s %9d %10.1f %10.1f %8.1f  %s" $name $scene [llength $sorted] \
+            $earliest $latest $skew $latest_pin]
+        lappend lines [format "%-58s %s (%s)" "" $earliest_pin $earliest_kind]
         if {$latest > $insertion_limit} {
             miss [format "%s at %s: insertion delay %.1f ps is over %.0f ps (%s)" $name $scene $latest $insertion_limit $latest_pin]
         }
         if {$skew > $skew_limit} {
-            miss [format "%s at %s: skew %.1f ps is over %.0f ps" $name $scene $skew $skew_limit]
+            miss [format "%s at %s in %s mode: domain skew %.1f ps is over %.0f ps (%s at %.1f ps, %s at %.1f ps)" \
+                $name $scene $mode $skew $skew_limit $earliest_pin $earliest $latest_pin $latest]
         }
     }
 }
 lappend lines ""
-lappend lines "Macro clock pins, reported only (ps)"
-lappend lines [format "%-10s %-6s %9s %10s %10s %8s  %s" clock corner pins earliest latest spread "latest pin"]
-foreach {name period} $periods {
-    foreach scene {ss ff} {
-        if {![dict exists $times [list macro $name $scene]]} continue
-        set sorted [lsort -real -index 0 [dict get $times [list macro $name $scene]]]
-        lassign [lindex $sorted 0] earliest
-        lassign [lindex $sorted end] latest latest_pin
-        lappend lines [format "%-10s %-6s %9d %10.1f %10.1f %8.1f  %s" $name $scene [llength $sorted] $earliest $latest [expr {$latest - $earliest}] $latest_pin]
-    }
-}
-lappend lines ""
-lappend lines "Limits: insertion delay at most $insertion_limit ps on every clock, skew at most $skew_limit ps per domain, at register clock pins."
+lappend lines "Limits: insertion delay at most $insertion_limit ps on every clock, skew at most $skew_limit ps per domain, over every register and macro clock pin of the domain, at SS and FF."
 
 finish "Clock tree report" $lines

@@ -52,10 +52,20 @@ own_expect_miss = status=0; ( $(1) ) || status=$$?; \
 # Every check; make -k runs all of them past the first miss
 own-checks: own-clocks own-gray own-cells own-scan own-reset
 
-# Insertion delay and skew of every clock
+# Insertion delay and skew of every clock, in the functional and shift modes
+# A skew miss passes as open only while signoff/pending holds it under the release's row.
+OWN_SHIFT_SDC ?= constraints/shift.sdc
+OWN_NAME = $(basename $(notdir $(OWN_CONFIG)))
+OWN_PENDING ?= signoff/pending
+
 own-clocks:
-	@echo "clocks: $(OWN_DEF) with $(OWN_SDC)"
-	@$(call own_timing,scripts/clock_tree.tcl,$(OWN_DEF),$(OWN_SDC),$(OWN_DIR)/clocks/report.txt)
+	@echo "clocks: $(OWN_DEF) with $(OWN_SDC), then with $(OWN_SHIFT_SDC)"
+	@( $(call own_timing,scripts/clock_tree.tcl,$(OWN_DEF),$(OWN_SDC),$(OWN_DIR)/clocks/report.txt) ); \
+	func=$$?; \
+	( $(call own_timing,scripts/clock_tree.tcl,$(OWN_DEF),$(OWN_SHIFT_SDC),$(OWN_DIR)/clocks/shift.txt) ); \
+	shift=$$?; \
+	python3 scripts/own_pending.py --pending $(OWN_PENDING) --key own:clocks:$(OWN_NAME):skew --match "domain skew" \
+		--report $(OWN_DIR)/clocks/report.txt:$$func --report $(OWN_DIR)/clocks/shift.txt:$$shift
 
 # Gray pointer bits and buffer data at the lane crossings
 own-gray:
@@ -105,6 +115,30 @@ own-selftest: own-selftest-clocks own-selftest-gray own-selftest-gray-bit own-se
 own-selftest-clocks:
 	@echo "selftest: clock check with core_clk at a wrong period"
 	@$(call own_expect_miss,$(call own_timing,scripts/clock_tree.tcl,$(OWN_DEF),$(OWN_SDC) $(OWN_CASES)/clock_wrong_period.sdc,$(OWN_DIR)/selftest/clocks.txt),$(OWN_DIR)/selftest/clocks.txt,MISS clock core_clk has a period of 1000)
+
+# The pending verdict on case reports: a held skew miss is open, and a stale row, a miss that the
+# row does not hold, a miss without a row and a cut report each fail
+.PHONY: own-pending-selftest
+
+own_pending_case = python3 scripts/own_pending.py --pending $(1) --key own:clocks:leq_case:skew --match "domain skew" \
+	--report $(OWN_CASES)/$(2)
+
+own-pending-selftest:
+	@echo "selftest: pending verdict with the skew miss held by its row"
+	@$(call own_pending_case,$(OWN_CASES)/pending_list.txt,clocks_skew_miss.txt:1) | tee /dev/stderr | grep -q "^pending: OPEN"
+	@for case in "pending_list.txt clocks_pass.txt:0 nothing fails under it" \
+		"pending_list.txt clocks_insertion_miss.txt:1 1 of 2 misses not on the list" \
+		"/dev/null clocks_skew_miss.txt:1 1 of 1 misses not on the list" \
+		"pending_list.txt clocks_cut.txt:1 has no result line" \
+		"pending_list.txt clocks_skew_miss.txt:0 with exit status 0"; do \
+		set -- $$case; list=$$1; run=$$2; shift 2; \
+		case $$list in /*) ;; *) list=$(OWN_CASES)/$$list ;; esac; \
+		echo "selftest: pending verdict on $$run with $$list"; \
+		if $(call own_pending_case,$$list,$$run) > $(BUILD)/pending_selftest.txt; then \
+			cat $(BUILD)/pending_selftest.txt; echo "selftest: FAIL, the verdict passed"; exit 1; fi; \
+		grep -F -- "$$*" $(BUILD)/pending_selftest.txt || { echo "selftest: FAIL, no '$$*'"; exit 1; }; \
+	done
+	@echo "selftest: the pending verdict failed on every bad case, as expected"
 
 # Bad Gray bus layout from the routed one: case, DEF to write
 own_gray_fault = mkdir -p $(dir $(2)) && rm -f $(2) && \
