@@ -1,4 +1,4 @@
-# Release 1.5: the spare cell pool of the compact part
+# Release 1.6: the spare cell pool of the compact part
 
 C15_SPARE := $(C15)/spare
 C15_SPARE_RESULTS := $(C15)/flow/results/asap7/$(TOP)/spare
@@ -6,7 +6,7 @@ C15_SPARE_LOGS := $(C15)/flow/logs/asap7/$(TOP)/spare
 C15_SPARE_VIEWS ?= $(C15)/flow/views
 C15_SPARE_GROUPS := compact/spare_groups.json
 C15_SPARE_TCL := compact/spare_groups.tcl
-C15_SPARE_RUN := C-P1
+C15_SPARE_RUN := K4
 
 .PHONY: compact-spare-plan compact-spare-layout compact-spare-timing compact-spare-check compact-spare-check-selftest \
 	compact-spare-list compact-spare-views compact-spare-dont-touch compact-spare-checks
@@ -47,7 +47,7 @@ compact-spare-plan: $(C15_SPARE_SLACK) $(C15_SPARE_COST)
 	@mkdir -p $(C15_SPARE)/plan
 	$(SPARE_PYTHON) flow/spare_plan.py --slack $(C15_SPARE_SLACK) --cost $(C15_SPARE_COST) --def $(C15_RESULTS)/6_final.def \
 		$(foreach lef,$(CELL_LEFS),--lef $(lef)) --groups $(SPARE_GROUP_COUNT) --reach-room-fill $(C15_SPARE_REACH_FILL) \
-		--layout "release 1.5" --run $(C15_SPARE_RUN) \
+		--layout "release 1.6" --run $(C15_SPARE_RUN) \
 		--json $(C15_SPARE)/plan/spare_groups.json --tcl $(C15_SPARE)/plan/spare_groups.tcl
 	@for file in spare_groups.json spare_groups.tcl; do \
 		if ! cmp -s $(C15_SPARE)/plan/$$file compact/$$file; then \

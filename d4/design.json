@@ -101,7 +101,10 @@
       "+test=protocol",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=random +seed=3"
+      "+test=random +seed=3",
+      "+test=join_cut",
+      "+test=join_stop",
+      "+test=slack_cut"
     ]
   },
   "spec": "doc/interface.rst",
@@ -111,7 +114,7 @@
   ],
   "platform": "asap7",
   "flow": {
-    "config": "flow/config.mk",
+    "config": "d4/config.mk",
     "sdc": [
       "constraints/func.sdc"
     ]

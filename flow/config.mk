@@ -60,5 +60,14 @@ export POST_CTS_TCL = $(LEQ_ROOT)/flow/cts_finish.tcl
 export LEQ_LAYOUT_SDC = $(LEQ_ROOT)/constraints/layout.sdc
 export HOLD_SLACK_MARGIN = 10
 
+# Macro clocks lead their input registers by 60 ps, with bank gates hung on any net of the
+# core_clk tree, the port's included (cts_finish.tcl). A layout may bound how far ahead of the
+# core_clk registers a macro may stand (floor, ps below their mean) and delay each lane tree to
+# within a gap (ps) of them; both are off here.
+export LEQ_MACRO_LEAD = 60
+export LEQ_MACRO_PORT_NET = 1
+export LEQ_MACRO_FLOOR =
+export LEQ_LANE_GAP =
+
 # Final report
 export PRE_FINAL_REPORT_TCL = $(LEQ_ROOT)/flow/final.tcl

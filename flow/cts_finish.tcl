@@ -50,9 +50,14 @@ proc driving_register {iterm} {
 }
 
 # Cost of a macro clock arrival against its target, where late costs more than early
-proc arrival_cost {arrival target} {
+# An arrival ahead of the floor costs four times more again for each ps.
+proc arrival_cost {arrival target {floor ""}} {
     set early [expr {$target - $arrival}]
-    expr {$early >= 0 ? $early : -1.5 * $early}
+    set cost [expr {$early >= 0 ? $early : -1.5 * $early}]
+    if {$floor ne "" && $arrival < $floor} {
+        set cost [expr {$cost + 4.0 * ($floor - $arrival)}]
+    }
+    return $cost
 }
 
 # Connect a gate's clock pin to a tree net through a new buffer beside the net's driver
@@ -128,7 +133,9 @@ while {[llength $pending]} {
         set place [inst_location [$driver getInst]]
         set latency [clock_latency [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]] slow]
     }
-    lappend tree_nets [list $net $latency $place]
+    if {$driver ne "" || $::env(LEQ_MACRO_PORT_NET)} {
+        lappend tree_nets [list $net $latency $place]
+    }
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} continue
         set inst [$iterm getInst]
@@ -174,9 +181,24 @@ foreach gate $gates {
 estimate_parasitics -placement
 
 # Hang each bank gate on the tree, so that its macros are clocked ahead of their input registers
-# The input registers launch at the macro's pins about 60 ps after its clock edge, which covers
-# the macro's hold time without delay cells, and leaves the read data more of the cycle.
-set macro_lead 60.0
+# The input registers launch at the macro's pins a lead after its clock edge, which covers the
+# macro's hold time and leaves the read data more of the cycle. Where a layout sets a floor, an
+# arrival more than that far ahead of the core_clk registers' mean is costly. A gate hung on the
+# port's own net came out 35 to 45 ps earlier in the routed layout than the estimate here, so a
+# layout may keep gates off that net.
+set macro_lead $::env(LEQ_MACRO_LEAD)
+set floor ""
+if {$::env(LEQ_MACRO_FLOOR) ne ""} {
+    set register_sample {}
+    set index 0
+    foreach pin [all_registers -clock core_clk -clock_pins] {
+        if {[incr index] % 25 == 0} {
+            lappend register_sample $pin
+        }
+    }
+    set floor [expr {[mean_latency $register_sample slow] - $::env(LEQ_MACRO_FLOOR)}]
+    puts "cts: macro clock floor [format %.1f $floor] ps"
+}
 set report [open $::env(REPORTS_DIR)/4_bank_gates.rpt w]
 puts $report [format "%-50s %8s %8s %8s %8s" gate registers target macro lead]
 foreach gate $gates {
@@ -221,7 +243,7 @@ foreach gate $gates {
         set offset [expr {[llength $offsets] ? [tcl::mathop::+ {*}$offsets] / [llength $offsets] : 80.0}]
         set ranked [lsort -real -index 0 [lmap option $options {
             lassign $option net latency place cell delay gap
-            list [arrival_cost [expr {$latency + $delay + 0.3 * $gap + $offset}] $target] $option
+            list [arrival_cost [expr {$latency + $delay + 0.3 * $gap + $offset}] $target $floor] $option
         }]]
         set option [lindex $ranked 0 1]
         set options [lmap item [lrange $ranked 1 end] { lindex $item 1 }]
@@ -230,7 +252,7 @@ foreach gate $gates {
         estimate_parasitics -placement
         set arrival [mean_latency $macro_pins slow]
         lappend offsets [expr {$arrival - $latency - $delay - 0.3 * $gap}]
-        set cost [arrival_cost $arrival $target]
+        set cost [arrival_cost $arrival $target $floor]
         if {$cost < $best_cost} {
             set best $option
             set best_cost $cost
@@ -280,6 +302,77 @@ for {set count 0} {$count < 16 && $core_latency - $cfg_latency > 8.0} {incr coun
 }
 set fast_gap [expr {[mean_latency $core_sample fast] - [mean_latency $cfg_pins fast]}]
 puts "cts: cfg_clk delayed by $count cells to [format %.1f $cfg_latency] ps, [format %.1f $fast_gap] ps from core_clk at the fast corner"
+
+# Delay each lane tree toward the core_clk registers, where a layout sets the gap
+# In shift mode one scan clock drives every tree, so a short lane tree widens that domain's
+# skew. A cell at the port drives the long wire to the tree's root, so each candidate is tried.
+# The least delay that reaches the gap is kept, else the most that keeps the lane registers ahead
+# of the core_clk registers, and the next cell is tried after it.
+proc remove_chain_buffer {block buffer} {
+    set input [[$buffer findITerm A] getNet]
+    set output [[$buffer findITerm Y] getNet]
+    foreach iterm [$output getITerms] {
+        if {[$iterm getInst] eq $buffer} continue
+        $iterm disconnect
+        $iterm connect $input
+    }
+    foreach bterm [$output getBTerms] {
+        $bterm disconnect
+        $bterm connect $input
+    }
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output
+}
+
+if {$::env(LEQ_LANE_GAP) ne ""} {
+    set lane_cells {BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R}
+    foreach port {qdr_rclk0 qdr_rclk1 rld_rclk0 rld_rclk1} {
+        set lane_sample {}
+        set index 0
+        foreach pin [all_registers -clock $port -clock_pins] {
+            if {[incr index] % 10 == 0} {
+                lappend lane_sample $pin
+            }
+        }
+        set lane_latency [mean_latency $lane_sample slow]
+        set start $lane_latency
+        set count 0
+        set kept {}
+        while {$count < 6 && $core_latency - $lane_latency > $::env(LEQ_LANE_GAP)} {
+            set lane_net [[$block findBTerm $port] getNet]
+            set best ""
+            set reach ""
+            foreach cell $lane_cells {
+                set buffer [insert_buffer -buffer_cell $cell -net [get_nets [$lane_net getName]] \
+                    -buffer_name ${port}_delay_buffer -net_name ${port}_delay]
+                estimate_parasitics -placement
+                set latency [mean_latency $lane_sample slow]
+                remove_chain_buffer $block [$block findInst [get_full_name $buffer]]
+                estimate_parasitics -placement
+                if {$latency > $core_latency} continue
+                if {$core_latency - $latency <= $::env(LEQ_LANE_GAP) && ($reach eq "" || $latency < [lindex $reach 1])} {
+                    set reach [list $cell $latency]
+                }
+                if {$best eq "" || $latency > [lindex $best 1]} {
+                    set best [list $cell $latency]
+                }
+            }
+            if {$reach ne ""} {
+                set best $reach
+            }
+            if {$best eq ""} break
+            lappend kept [insert_buffer -buffer_cell [lindex $best 0] -net [get_nets [$lane_net getName]] \
+                -buffer_name ${port}_delay_buffer -net_name ${port}_delay]
+            estimate_parasitics -placement
+            set lane_latency [mean_latency $lane_sample slow]
+            incr count
+        }
+        foreach buffer $kept {
+            set_dont_touch $buffer
+        }
+        puts "cts: $port registers at [format %.1f $start] ps, delayed by $count cells to [format %.1f $lane_latency] ps"
+    }
+}
 
 # Time again with port budgets that follow the tree
 # The flow's constraints are the functional ones with scan_en left free, so that shift
