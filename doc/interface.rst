@@ -204,8 +204,9 @@ returns nothing for a key that does not name it. Returns carry no tag. The
 k-th return of a source therefore belongs to the k-th key that named it since
 the source last joined (see Drain points).
 
-A return must not reach the pins earlier than 2 core cycles after its key was
-accepted. It should reach them in time for the due cycle (see Deadlines). A
+A lane return must not reach the pins earlier than 2 core cycles after its
+key was accepted, and a table word must be sampled at edge *t* + 1 or later.
+A return should reach the pins in time for the due cycle (see Deadlines). A
 return may arrive late, and it is then dropped and counted. For the rules at
 drain points and resets to hold, every return must reach the pins within
 RET_MAX = 240 core cycles of the acceptance of its key.
@@ -300,10 +301,17 @@ Settings and drain points
 
 ``LATENCY`` and ``SRC_EN`` are written over AXI4-Lite. The core applies them
 only at a drain point, a cycle in which no slot is in use. A write to either
-register makes a change pending. While a change is pending ``req_ready`` is
-low, the keys in flight are released as usual, and the drain point follows
-the last of their results. A write of ``SRC_EN`` with its present value still
-forces a drain point.
+register makes a change pending, and a write of ``SRC_EN`` with its present
+value still forces a drain point. While a change is pending ``req_ready`` is
+low and the keys in flight are released as usual.
+
+For a write that takes effect at edge *w*, ``req_ready`` is low from cycle
+*w* + 2 at the latest (from *w* + 1 when the value written differs from the
+applied one). Every key accepted before it falls runs at the old settings.
+The drain point is the first cycle in which no slot is in use and no wait
+runs, counting from cycle *w* + 2 or from the cycle of the last of those
+keys' results, whichever is later. ``req_ready`` rises in the next cycle
+unless a source joins or a later write is still pending.
 
 At a drain point:
 
@@ -313,18 +321,27 @@ At a drain point:
 * A source that joins, because it is newly enabled or rejoins after a lane
   reset, starts with an owed count of 0. The core then keeps ``req_ready`` low
   for JOIN_WAIT = 256 core cycles, and for a lane also until the lane's write
-  side reports, through a synchronizer, that its clock is running and its reset
-  has ended. Returns of the joining source in that time are dropped as
-  unexpected.
+  side reports, through a synchronizer, that its enable has arrived and its
+  reset has ended. The report is made on the lane's clock, so a lane whose
+  clock stops after it has reported is not waited for. Returns of the joining
+  source in that time are dropped as unexpected.
 * A disabled source has its input ignored, and every key that names it
   reports ``res_miss[s]``. A disabled table port's words are dropped and
   counted in ``UNEXP[s]``. A disabled lane has its clock gated, so its words
-  are not captured and not counted.
+  are not captured and not counted. Before the gate closes, the lane still
+  captures words at up to two rclk edges after the drain point (three when
+  the synchronizer of the enable resolves late). Every word that it has
+  captured, those already in its buffer included, is counted in
+  ``UNEXP[s]``.
 
 JOIN_WAIT covers RET_MAX and the lane path, so no return of a key accepted
 before the join can be taken for a key accepted after it. No drain point is
 taken while JOIN_WAIT or RESET_WAIT runs, so a wait is never cut short, and a
 change written during a wait is applied at the first drain point after it.
+A drain point can be taken after JOIN_WAIT while a joining lane still waits
+for its write side. A lane that a drain point disables, or that a lane reset
+takes out, is no longer waited for, and an out lane rejoins at the next drain
+point after its reset ends.
 
 Resets
 ------
@@ -361,21 +378,28 @@ Each reset alone
        first plain flop asserts. After the release, ``req_ready`` stays low for
        RESET_WAIT = 256 core cycles, so that every return still in flight
        arrives and is dropped as unexpected. The core then applies ``LATENCY``
-       and ``SRC_EN`` as they stand.
+       and ``SRC_EN`` as they stand. ``req_ready`` is high from ``core_clk``
+       edge *r* + 260, where *r* is the first edge at which ``core_rst_n`` is
+       high, unless a lane delays it (see *STATUS in a core reset*).
    * - ``cfg_rst_n``
      - Returns ``LATENCY`` and ``SRC_EN`` to 64 and 0x3F. The AXI4-Lite ports
        accept nothing during it, and the AXI master must be reset with it. The
        core keeps the settings that it has applied. If the defaults differ from
        them, a change becomes pending and is applied at the next drain point.
-       The counters and slack minima are not cleared.
+       A change already pending stays pending. The counters and slack minima
+       are not cleared.
    * - a lane reset
-     - Flushes both sides of that lane's buffer and takes the source out: its
-       returns are dropped, and keys that name it report ``res_miss[s]``.
-       Words that reach the pins while the reset is asserted are not captured;
-       those that arrive after it ends, before the source rejoins, are counted
-       in ``UNEXP[s]``. Its owed count is cleared. After the reset ends
-       the source rejoins at the next drain point, which software forces by
-       writing ``SRC_EN``. ``STATUS`` shows the source as out until then.
+     - Flushes both sides of that lane's buffer and takes the source out from
+       the third ``core_clk`` edge after the fall. From that edge on its
+       returns are dropped, ``STATUS`` shows it as out, and every key whose
+       due cycle begins at that edge or later reports ``res_miss[s]``. Its
+       owed count is cleared. The lane captures no word while the reset is
+       asserted, nor at the first four rclk edges at which the pin is high
+       again. From the fifth such edge its words are captured and, until the
+       source rejoins, counted in ``UNEXP[s]``. The source rejoins at the
+       first drain point whose cycle begins at or after the fourth
+       ``core_clk`` edge at which the pin is high. Software forces one by
+       writing ``SRC_EN``, and ``STATUS`` shows the source as out until then.
 
 Resets together act as each alone. A lane reset that ends while
 ``core_rst_n`` is still low adds nothing to the core reset, and the source is
@@ -404,7 +428,8 @@ they were before the reset.
      - 0, from the second edge after the fall
    * - 7:2
      - sources out
-     - 0
+     - 0, but a lane reset that asserts during RESET_WAIT sets its bit as a
+       lane reset alone does
    * - 13:8
      - applied enables
      - 0x3F
@@ -417,17 +442,21 @@ Bit 15 (``ERR``, from release 1.4) follows the counters as *ERR, from release
 or whose own reset ends before ``core_rst_n`` rises, because the drain point
 that ends RESET_WAIT takes every source in. A lane whose own reset is still
 asserted when ``core_rst_n`` rises is the exception. Its bit reads 1 from the
-fifth ``core_clk`` edge after the rise, and the lane stays out as after a lane
-reset alone.
+fifth ``core_clk`` edge after the rise.
+
+A lane whose reset pin rises before ``core_clk`` edge *r* + 256 (*r* as for
+RESET_WAIT) is taken in at the drain point that ends RESET_WAIT, and
+``req_ready`` then rises by edge *r* + 268, once that lane's write side
+reports (see Settings and drain points). A lane whose pin rises later stays
+out as after a lane reset alone. A rise close to edge *r* + 256 can give
+either outcome.
 
 The drain point that ends RESET_WAIT clears bit 0 and loads bits 13:8 and
-22:16 from ``SRC_EN`` and ``LATENCY`` at the ``core_clk`` edge at which
-``req_ready`` rises. A read that shows the register as it stood after that
-edge returns bits 1:0 as 10, and one that shows it after the edge before
-returns 01. When a lane reset has ended in the last cycles of RESET_WAIT,
-``req_ready`` can rise a few cycles after the drain point, once that lane's
-write side reports (see Settings and drain points), and bit 0 still falls at
-the drain point.
+22:16 from ``SRC_EN`` and ``LATENCY`` at ``core_clk`` edge *r* + 260, at
+which ``req_ready`` rises unless a lane delays it. A read that shows the
+register as it stood after that edge returns bits 1:0 as 10 (00 while a lane
+delays ``req_ready``), and one that shows it after the edge before returns
+01.
 
 Registers
 ---------
@@ -440,9 +469,10 @@ and answers SLVERR to a read or a write. So does a write of ``LATENCY`` whose bi
 lie outside 16 to 120 (bits 31:7 are ignored). Every other access gives OKAY
 (0). ``LATENCY`` and ``SRC_EN`` take their fields from byte lane 0: with
 ``axil_wstrb[0]`` at 0 the register keeps its value, but the write still
-forces a drain point. A write to a counter clears it whatever its data and
-strobes. Writes to ``STATUS``, ``ERRORS`` (release 1.1) and ``SLACK[s]`` give OKAY and
-change nothing.
+forces a drain point. The range check applies to the value written, so such
+a write of ``LATENCY`` gives OKAY whatever its bits 6:0 hold. A write to a
+counter clears it whatever its data and strobes. Writes to ``STATUS``,
+``ERRORS`` (release 1.1) and ``SLACK[s]`` give OKAY and change nothing.
 
 Register timing is counted in ``core_clk`` edges, as cycles are, and
 ``cfg_clk`` rises at every second one. A read whose address is taken at
@@ -454,7 +484,8 @@ therefore reads the ``req_ready`` output of cycle *c* + 1. ``LATENCY`` and
 which a write to them takes effect returns the written value. ``axil_rdata``
 is defined only while ``axil_rvalid`` is high, and may hold any value while it
 is low. A write takes effect one ``cfg_clk`` cycle after both its address and
-data have been taken, and ``axil_bvalid`` rises with it. Each ready stays low
+data have been taken, and ``axil_bvalid`` rises with it. Out of reset, each
+ready is high while no transfer on its channel awaits a response, and low
 from its handshake until the response handshake completes.
 
 The slave has one read and one write outstanding at most. The address and data
@@ -501,7 +532,8 @@ have been taken. Reads and writes are independent.
      - ``PERR[s]``
      - read, write clears
      - 0
-     - [15:0] returns of s with a parity error, saturating at 0xFFFF
+     - [15:0] in-time returns of s with a parity error (the keys that report
+       ``res_perr[s]``)
    * - 0x44 + 16s
      - ``LATE[s]``
      - read, write clears
@@ -523,14 +555,22 @@ have been taken. Reads and writes are independent.
      - 0
      - [15:0] words of lane n dropped at a full buffer
 
-s is the source number (0 to 5) and n the lane number (0 to 3). The counters
-and slack minima belong to the core and are cleared by ``core_rst_n``, not by
-``cfg_rst_n``. A read of ``SLACK[s]`` clears the minimum at the core edge that
-loads the read data, and a slack formed in that cycle starts the new minimum.
-A counter write clears the counter one core edge after the write takes
-effect, and an event in that cycle is counted after the clear. A read and a
-write of the same counter in flight together have no defined order. A
-``SLACK[s]`` read that ``cfg_rst_n`` cuts off does not clear it.
+s is the source number (0 to 5) and n the lane number (0 to 3). Every
+counter saturates at 0xFFFF. The counters and slack minima belong to the core
+and are cleared by ``core_rst_n``, not by ``cfg_rst_n``. A counter write
+clears the counter one core edge after the write takes effect, and an event
+in that cycle is counted after the clear. A read and a write of the same
+counter in flight together have no defined order.
+
+A slack enters the minimum at the edge that begins its key's result cycle. A
+read of ``SLACK[s]`` whose address is taken at ``cfg_clk`` edge *c* therefore
+returns the least slack of the results up to cycle *c* + 1. It clears the
+minimum at core edge *c* + 2, which loads its read data, and the result of
+cycle *c* + 2 starts the new minimum. If ``cfg_rst_n`` falls before edge
+*c* + 2, the read is cut off and does not clear the minimum, which keeps every
+slack, that of cycle *c* + 2 included. If it falls after edge *c* + 2, the
+read has cleared the minimum, even if its response is then lost. A fall close
+to that edge can give either outcome.
 
 ERRORS, from release 1.1
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -593,17 +633,17 @@ with a counter's first event returns 1 if a read of that counter taken at the
 same edge would return a nonzero value, and 0 otherwise.
 
 Writes to ``STATUS`` still give OKAY and change nothing, and ``ERRORS`` and
-the counters behave as in release 1.1. In releases 1.0 to 1.3, ``STATUS`` bit
-15 reads 0.
+the counters behave as in release 1.1. In releases 1.0 to 1.3 and 1.7,
+``STATUS`` bit 15 reads 0.
 
 OVFL in release 1.2
 ~~~~~~~~~~~~~~~~~~~
 
-In release 1.2, the depth-4 part, each lane passes its dropped words to the
-core through a one-bit toggle that flips at most at every second lane clock
-edge. A drop that cannot flip the toggle at its own edge waits on the lane
-side, and the waiting drops flip it one at a time, at every second lane edge.
-Up to 7 drops can wait.
+In releases 1.2 and 1.7, the depth-4 parts, each lane passes its dropped
+words to the core through a one-bit toggle that flips at most at every second
+lane clock edge. A drop that cannot flip the toggle at its own edge waits on
+the lane side, and the waiting drops flip it one at a time, at every second
+lane edge. Up to 7 drops can wait.
 
 ``OVFL[n]`` counts every word that lane n drops while ``core_clk`` runs and
 every lane clock period is longer than 469 ps (half a core period). Each level
@@ -689,7 +729,7 @@ inverting output, so a chain may invert its data.
 Status
 ------
 
-The release 1.0 RTL that this document describes is frozen at commit 98ce26e.
+The release 1.0 RTL is frozen at commit 98ce26e.
 Release 1.1 is that RTL with the change in ``eco/`` applied (the ``ERRORS``
 register); it is built as a functional change to the routed 1.0 layout, as
 *Release 1.1* in the release notes describes.
@@ -714,7 +754,8 @@ The registers differ between releases as follows:
    * - 1.2 (depth-4 part)
      - yes
      - reads 0
-     - its own layout of the release 1.1 RTL with deeper lane buffers
+     - its own layout of the release 1.1 RTL with shallower lane buffers (four
+       entries instead of eight)
    * - 1.3
      - yes
      - reads 0
@@ -723,6 +764,24 @@ The registers differ between releases as follows:
      - yes
      - yes
      - release 1.3 changed in metal and via layers alone, from its spare cells
+   * - 1.5 (compact part)
+     - yes
+     - yes
+     - its own smaller layout of the release 1.4 RTL at ``EB_DEPTH`` 8
+   * - 1.6 (compact part)
+     - yes
+     - yes
+     - release 1.5's RTL, corrected as below, on a new layout of its own
+   * - 1.7 (depth-4 part)
+     - yes
+     - reads 0
+     - release 1.2's RTL, corrected as below, on a new layout of its own
 
 Release 1.4 is the release 1.1 RTL with the ``STATUS`` change in ``eco/``
 applied on top.
+
+Releases 1.0 to 1.5 miss two rules that releases 1.6 and 1.7 meet. A joining
+lane that is disabled or reset before its write side reports can hold
+``req_ready`` low until it is enabled again or the core is reset (Settings
+and drain points), and a ``SLACK[s]`` read that ``cfg_rst_n`` cuts off clears
+the minimum (Registers).

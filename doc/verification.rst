@@ -166,6 +166,53 @@ second sign-off run on the same machine.
 The ``drift`` run also serves the specification's run with random start
 phases and a full period of drift (see Phase and drift).
 
+Releases 1.6 and 1.7 add three runs, from ``mend/tb.patch``, which the parts
+apply to their copy of the testbench after their other patches. Each checks a
+rule of Interface of the latency equalizer that releases 1.0 to 1.5 miss.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 58 10 10
+
+   * - Plusargs
+     - What the run covers
+     - Simulated
+     - Wall time
+   * - ``+test=join_cut``
+     - Lane 0 joins, and ``qdr_rst_n0`` falls before its write side reports,
+       swept from 4 cycles before the join's B handshake to 3 after it. The
+       reset is held for 600 cycles, lane 0 is disabled while it is out, and a
+       later ``LATENCY`` or ``SRC_EN`` write gives a drain point, after which
+       ``req_ready`` must be high within 16 cycles and stay high.
+     - 10 us
+     - under 1 s
+   * - ``+test=join_stop``
+     - ``rld_rclk1`` stops during a lane reset, the lane rejoins and holds
+       ``req_ready`` low, and ``SRC_EN`` = 0x37 then disables it. ``req_ready``
+       must be high within 16 cycles of that drain point for 3,000 cycles, and
+       after the clock returns, lane 3 must rejoin and its keys hit.
+     - 4.4 us
+     - under 1 s
+   * - ``+test=slack_cut``
+     - A ``SLACK[4]`` read with ``axil_rready`` low, cut off by ``cfg_rst_n``
+       at 12 points from 1 ps to 6 ns after its address edge, each kept 100 ps
+       or more from a clock edge. A fall before the load edge must keep the
+       minimum, a later one must clear it, and a slack formed in the load
+       cycle must count in the minimum either way.
+     - 4.4 us
+     - under 1 s
+
+``make mend-selftest`` builds the compact part's testbench on its sources
+without ``mend/rtl.patch`` and runs the three there, where each must fail on
+its own check (``req_ready low ... after the drain point`` and ``SLACK[4]
+reads 000000ff after a read cut off``). It runs ``slack_cut`` once more on
+the mended RTL with the slack of the clear cycle dropped, where it must fail
+on the load cycle's slack. The runs leave ``req_ready`` to their own checks
+in two windows where the scoreboard's rule is looser than the run's: after
+the join in ``join_cut``, where a fall 3 or 4 cycles before the handshake
+lets ``req_ready`` rise 5 cycles after the write and a later fall only after
+JOIN_WAIT, and from the rejoin to the disable in ``join_stop``.
+
 Running the testbench
 ---------------------
 
