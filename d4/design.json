@@ -101,10 +101,7 @@
       "+test=protocol",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=random +seed=3",
-      "+test=join_cut",
-      "+test=join_stop",
-      "+test=slack_cut"
+      "+test=random +seed=3"
     ]
   },
   "spec": "doc/interface.rst",

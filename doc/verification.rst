@@ -166,16 +166,20 @@ second sign-off run on the same machine.
 The ``drift`` run also serves the specification's run with random start
 phases and a full period of drift (see Phase and drift).
 
-Releases 1.6 and 1.7 add three runs, from ``mend/tb.patch``, which the parts
+Releases 1.6 and 1.7 add three tests, from ``mend/tb.patch``, which the parts
 apply to their copy of the testbench after their other patches. Each checks a
-rule of Interface of the latency equalizer that releases 1.0 to 1.5 miss.
+rule of Interface of the latency equalizer that releases 1.0 to 1.5 miss. A
+design file holds twelve runs at most, so the ``drain`` run ends with
+``join_cut`` and ``join_stop`` and the ``registers`` run with ``slack_cut``,
+each from the settings after reset, and the sign-off bench runs them there.
+Each also runs alone under its own name.
 
 .. list-table::
    :header-rows: 1
    :widths: 22 58 10 10
 
-   * - Plusargs
-     - What the run covers
+   * - Test
+     - What it covers
      - Simulated
      - Wall time
    * - ``+test=join_cut``
@@ -203,8 +207,8 @@ rule of Interface of the latency equalizer that releases 1.0 to 1.5 miss.
      - under 1 s
 
 ``make mend-selftest`` builds the compact part's testbench on its sources
-without ``mend/rtl.patch`` and runs the three there, where each must fail on
-its own check (``req_ready low ... after the drain point`` and ``SLACK[4]
+without ``mend/rtl.patch`` and runs the three there, and the ``drain`` and
+``registers`` runs, where each must fail on its own check (``req_ready low ... after the drain point`` and ``SLACK[4]
 reads 000000ff after a read cut off``). It runs ``slack_cut`` once more on
 the mended RTL with the slack of the clear cycle dropped, where it must fail
 on the load cycle's slack. The runs leave ``req_ready`` to their own checks

@@ -1,6 +1,6 @@
 # Testbench runs of the drain and SLACK mends on RTL without them
 
-MEND_TESTS := join_cut join_stop slack_cut
+MEND_TESTS := join_cut join_stop slack_cut drain registers
 MEND_SELFTEST := $(C15)/mend_selftest
 MEND_UNMENDED := $(MEND_SELFTEST)/unmended
 MEND_UNMENDED_PATCHES := $(filter-out mend/rtl.patch,$(C15_PATCHES))
@@ -13,6 +13,8 @@ MEND_LOAD_SLACK := $(MEND_SELFTEST)/load_slack
 MEND_FAIL_join_cut := MISMATCH cycle [0-9]+: req_ready low in cycle [0-9]+, [0-9]+ cycles after the drain point at edge [0-9]+ \(drain point after the lane 0 reset ended\)
 MEND_FAIL_join_stop := MISMATCH cycle [0-9]+: req_ready low in cycle [0-9]+, [0-9]+ cycles after the drain point at edge [0-9]+ \(drain point that disabled lane 3 with its clock stopped\)
 MEND_FAIL_slack_cut := MISMATCH cycle [0-9]+: SLACK\[4\] reads 000000ff after a read cut off [0-9]+ ps after its address edge, expected 00000003
+MEND_FAIL_drain := $(MEND_FAIL_join_cut)
+MEND_FAIL_registers := $(MEND_FAIL_slack_cut)
 MEND_FAIL_load_slack := MISMATCH cycle [0-9]+: SLACK\[4\] reads 00000003 after a read cut off [0-9]+ ps after its address edge, slack of 1 due -?[0-9]+ cycles from the load edge, expected 00000001
 
 .PHONY: mend-selftest
@@ -40,8 +42,9 @@ mend_fail = echo "mend selftest: $(3) $(1)"; \
 		echo "mend selftest: $(4) failed on its own check, as expected"; \
 	fi;
 
-# Each new run on the RTL without the mends, then slack_cut on the mended RTL with a minimum that
-# takes no slack in the cycle that clears it, where the slack of the load cycle must be missed
+# Each new run, and the drain and registers runs that end with them, on the RTL without the mends,
+# then slack_cut on the mended RTL with a minimum that takes no slack in the cycle that clears it,
+# where the slack of the load cycle must be missed
 mend-selftest: BENCH_DIR := $(MEND_BENCH_DIR)
 mend-selftest: compact-sources $(MEND_UNMENDED)/applied
 	@mkdir -p $(MEND_BENCH_DIR) $(MEND_LOAD_SLACK)
