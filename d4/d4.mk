@@ -175,7 +175,7 @@ d4-signoff: d4-build
 .PHONY: d4-figures
 
 d4-figures:
-	python3 scripts/part_figures.py \
+	python3 scripts/part_figures.py --names 1.1,1.7 \
 		--before-report $(R11_SIGNOFF_OUT)/report.json --before-clocks $(BUILD)/own_r11/clocks/report.txt \
 		--before-gray $(BUILD)/own_r11/gray/report.txt \
 		--after-report $(D4_SIGNOFF_OUT)/report.json --after-clocks $(D4)/own/clocks/report.txt \

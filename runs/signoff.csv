@@ -14,33 +14,33 @@ leq,synth_cells,27036
 leq,timed_endpoints,43626
 leq,wire_length_um,283956
 leq_compact,bench_mkeys_per_s,1066.67
-leq_compact,cell_area_um2,6124.46
+leq_compact,cell_area_um2,6207.41
 leq_compact,core_area_um2,17020.6
 leq_compact,die_area_um2,18197.7
 leq_compact,excepted_endpoints,1900
 leq_compact,exceptions,18
-leq_compact,hold_slack_ns,0.003456
+leq_compact,hold_slack_ns,0.00721
 leq_compact,max_delays_ns,1.5
 leq_compact,period_ns,0.9375
-leq_compact,power_mw,108.814
-leq_compact,setup_slack_ns,0.058581
-leq_compact,synth_cells,27126
-leq_compact,timed_endpoints,43626
-leq_compact,wire_length_um,275091
+leq_compact,power_mw,109.171
+leq_compact,setup_slack_ns,0.046971
+leq_compact,synth_cells,27389
+leq_compact,timed_endpoints,43822
+leq_compact,wire_length_um,276884
 leq_d4,bench_mkeys_per_s,1066.67
-leq_d4,cell_area_um2,4979.03
+leq_d4,cell_area_um2,5067.99
 leq_d4,core_area_um2,19404.5
 leq_d4,die_area_um2,20660
 leq_d4,excepted_endpoints,1876
 leq_d4,exceptions,18
-leq_d4,hold_slack_ns,0.00228
+leq_d4,hold_slack_ns,0.008623
 leq_d4,max_delays_ns,1.85
 leq_d4,period_ns,0.9375
-leq_d4,power_mw,108.381
-leq_d4,setup_slack_ns,0.033544
-leq_d4,synth_cells,24396
-leq_d4,timed_endpoints,34282
-leq_d4,wire_length_um,243420
+leq_d4,power_mw,108.575
+leq_d4,setup_slack_ns,0.040272
+leq_d4,synth_cells,24409
+leq_d4,timed_endpoints,34478
+leq_d4,wire_length_um,245362
 leq_eco,bench_mkeys_per_s,1066.67
 leq_eco,cell_area_um2,6069.14
 leq_eco,core_area_um2,21504

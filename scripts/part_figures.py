@@ -33,16 +33,24 @@ def read_lines(path):
 
 
 def clock_figures(path):
-    """Register insertion (latest arrival) and skew of each clock at SS."""
-    found = {}
+    """Register insertion (latest arrival) and domain skew, macro clock pins included, of each clock at SS."""
+    latest = {}
+    skew = {}
+    section = ""
     for line in read_lines(path):
+        if line.startswith(("Registers", "Macro clock pins", "Domains")):
+            section = line.split()[0].rstrip(",")
+            continue
         words = line.split()
-        if len(words) >= 7 and words[0] in CLOCKS and words[1] == "ss" and words[0] not in found:
-            found[words[0]] = (float(words[4]), float(words[5]))
-    missing = [clock for clock in CLOCKS if clock not in found]
+        if len(words) >= 7 and words[0] in CLOCKS and words[1] == "ss":
+            if section == "Registers":
+                latest[words[0]] = float(words[4])
+            elif section == "Domains":
+                skew[words[0]] = float(words[5])
+    missing = [clock for clock in CLOCKS if clock not in latest or clock not in skew]
     if missing:
-        sys.exit(f"figures: {path} has no register line at ss for {', '.join(missing)}")
-    return found
+        sys.exit(f"figures: {path} lacks a register or domain line at ss for {', '.join(missing)}")
+    return {clock: (latest[clock], skew[clock]) for clock in CLOCKS}
 
 
 def gray_figures(path):
@@ -158,7 +166,7 @@ def rows(figures, clocks, gray, macro_mw):
                 table.append((f"{kind.capitalize()} slack, {mode}, {corner} (ps)", f"{1000 * value:+.1f}"))
     for clock in CLOCKS:
         latest, skew = clocks[clock]
-        table.append((f"{clock} insertion / skew at SS (ps)", f"{latest:.1f} / {skew:.1f}"))
+        table.append((f"{clock} insertion / domain skew at SS (ps)", f"{latest:.1f} / {skew:.1f}"))
     for corner in ("ss", "ff"):
         table.append((f"Gray worst spread / worst bit, {corner.upper()} (ps)", f"{spread[corner]:.1f} / {bit[corner]:.1f}"))
         table.append((f"Buffer data worst, {corner.upper()} (ps)", f"{data[corner]:.1f}"))
