@@ -351,7 +351,7 @@ signoff:
 	for log in $(D4_LOG) $(C15_LOG); do \
 		tail -5 $$log; [ "$$(cat $$log.status)" = 0 ] || status=1; \
 	done; \
-	echo "signoff: final DEFs of releases 1.0 to 1.4 against run L23's"; \
+	echo "signoff: final DEFs of releases 1.0, 1.1, 1.3 and 1.4 against run L23's"; \
 	$(MAKE) defs-check defs-check-selftest || status=1; \
 	mkdir -p $(SIGNOFF_LOG); \
 	$(call signoff_lanes,$(SIGNOFF_FIRST)); \

@@ -158,13 +158,14 @@ d4-build: d4-sources
 
 d4-checks: d4-sources
 	status=0; \
-	echo "signoff: release 1.2, the depth-4 part"; \
+	echo "signoff: release 1.7, the depth-4 part"; \
 	signoff run $(D4_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	$(D4_MAKE) -k own-checks || status=1; \
 	$(D4_MAKE) views-check || status=1; \
 	$(D4_MAKE) equiv-final || status=1; \
 	$(MAKE) --no-print-directory d4-depth || status=1; \
 	$(MAKE) --no-print-directory d4-drop-wait d4-drop-wait-selftest || status=1; \
+	$(MAKE) --no-print-directory d4-phase-drift || status=1; \
 	echo "signoff: depth-4 part exit status $$status"; \
 	exit $$status
 

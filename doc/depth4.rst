@@ -11,7 +11,11 @@ specification's limits unchanged and adds the goal ``die_area_um2`` at the
 part's frozen die of 20,660 um2. Its ports, registers and timing budgets are
 release 1.1's. Its floorplan is derived in Plan of the latency equalizer,
 section Depth-4 part, and what a chip must know about it is in Integration
-notes, section Depth-4 part.
+notes, section Depth-4 part. Release 1.7 is the same part with the mends of
+the join wait and the ``SLACK`` clear, on a new layout of the same outline
+whose clock trees keep every clock pin of a domain within the skew limit
+(Releases, section Releases 1.6 and 1.7). It replaces release 1.2 in the
+build, and what follows holds for both unless it says otherwise.
 
 Sources
 -------
@@ -34,6 +38,9 @@ The 1.0 RTL stays frozen. ``make d4-sources`` copies ``rtl``, ``tb``,
    * - ``d4/tb.patch``
      - the testbench run ``drop_wait``, which fills the lane's wait of drops
        (below)
+   * - ``mend/rtl.patch``, ``mend/tb.patch``
+     - release 1.7: the mends and their testbench checks, at the end of the
+       ``drain`` and ``registers`` runs
 
 ``d4/design.json`` names the patched files and the same twelve testbench
 runs as release 1.1's design file. A design file holds twelve runs at most,

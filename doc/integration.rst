@@ -375,10 +375,12 @@ load their scan input while ``scan_en`` is 1.
 Depth-4 part
 ------------
 
-Release 1.2 is the depth-4 part: release 1.1 with lane buffers of four
-entries, for a chip that does not need the deeper buffers. Its ports,
-registers, clocks, resets, modes and timing budgets are release 1.1's, so
-everything above holds for it except what this section gives. Its sign-off
+Release 1.7 is the depth-4 part: release 1.1 with lane buffers of four
+entries and the mends of the join wait and the ``SLACK`` clear, for a chip
+that does not need the deeper buffers. It replaces release 1.2, which lacks
+the mends. Its ports, registers, clocks, resets, modes and timing budgets
+are release 1.1's, so everything above holds for it except what this
+section gives. Its sign-off
 figures and its comparison with release 1.1 are in the run records.
 
 Top cell name
@@ -658,13 +660,15 @@ reads the views back and checks that both constraint files keep the whole
 pool and name exactly the spares in use. The timing models and the netlist
 carry the change.
 
-Compact part (release 1.5)
+Compact part (release 1.6)
 --------------------------
 
-Release 1.5 is release 1.4's function at ``EB_DEPTH`` 8 on a die of 80% of
-release 1.1's. Its ports, registers, clocks, resets, modes and timing budgets
-are release 1.4's, including ``STATUS`` bit 15, so everything above holds for
-it except what this section gives. It carries a spare pool of its own.
+Release 1.6 is release 1.4's function at ``EB_DEPTH`` 8 with the mends of
+the join wait and the ``SLACK`` clear, on a die of 80% of release 1.1's. It
+replaces release 1.5, which lacks the mends, on the same outline and pins.
+Its ports, registers, clocks, resets, modes and timing budgets are release
+1.4's, including ``STATUS`` bit 15, so everything above holds for it except
+what this section gives. It carries a spare pool of its own.
 
 Top cell name
 ~~~~~~~~~~~~~
@@ -755,8 +759,8 @@ find ``VDD`` and ``VSS`` swapped, which was not analysed.
 Spare cells
 ~~~~~~~~~~~
 
-The part carries a pool of its own: 39 groups of release 1.3's 16 spare
-kinds and three ties, 741 cells and 78 tie nets, none in use. The rules of
+The part carries a pool of its own: 46 groups of release 1.3's 16 spare
+kinds and three ties, 874 cells and 92 tie nets, none in use. The rules of
 release 1.3 hold for it (Spare cells, release 1.3): you find the groups with
 ``get_cells spare_g*``, every spare and tie net is ``dont_touch`` in the
 database and in both modes' written constraints, and the spare list

@@ -357,6 +357,25 @@ they raised the static drop there to 3.6%. ``cfg_clk`` is balanced to
 L16, within the 230 ps budget, and each lane data input gets a hold chain ahead of its
 fanout to the eight entries.
 
+The specification's skew limit of 80 ps holds for every clock pin of a
+domain, the macros' included, and in shift mode ``scan_clk`` drives all six
+trees as one domain. With a 60 ps lead the macro clock pins of releases 1.0
+to 1.5 stand 96 to 104 ps ahead of the latest registers, so releases 1.6 and
+1.7 change the tree in their own settings (``compact/config.mk`` and
+``d4/config.mk``), and release 1.0's settings keep its layout:
+
+* The macros lead their input registers by 30 ps (``LEQ_MACRO_LEAD``).
+  Hold repair covers the rest of the macros' 50 ps hold.
+* No bank gate hangs on the ``core_clk`` port's own net
+  (``LEQ_MACRO_PORT_NET`` = 0). Gates hung there came out 35 to 45 ps
+  earlier in the routed layout than their estimate at the tree (trial K1).
+* An estimated macro arrival more than 50 ps ahead of the ``core_clk``
+  registers' mean is costly in the choice of a tree net
+  (``LEQ_MACRO_FLOOR``).
+* Each lane tree is delayed by a cell at its port to within 50 ps of the
+  ``core_clk`` registers (``LEQ_LANE_GAP``). The depth-4 part's lane trees
+  were 85 ps short of ``core_clk``, which the shift mode's domain counts.
+
 Depth-4 part
 ------------
 

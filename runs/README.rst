@@ -555,24 +555,148 @@ runs with.
      - 0
      - as L27
      - as L27
+   * - K0
+     - the clock check over every register and macro clock pin, in both
+       modes, on the layouts of releases 1.0 to 1.4 (built from 3283dfa, final
+       DEFs equal to L23's) and of releases 1.2 and 1.5 (built from 1be19fa)
+     - ``core_clk`` and ``scan_clk`` domains 104.2 ps at SS (1.0 to 1.4),
+       96.4 ps (1.2), 96.0 ps (1.5): misses; at FF 68.5, 58.2 and 60.1 ps
+     - 
+     - 
+     - 
+     - 2 then 1 (1.2), 19 then 1 (1.5)
+     - 
+     - 
+     - 
+   * - K1
+     - releases 1.6 and 1.7 with the mends: macros 30 ps ahead of their
+       registers, floor 50 ps, lane trees delayed to within 30 ps by the
+       latest cell that keeps them ahead of ``core_clk``
+     - GDS; domains at SS 92.4 / 106.4 ps (compact, func / shift), 86.8 /
+       95.3 ps (depth-4): gates on the port's net 35 to 45 ps early, two
+       lanes 20 ps behind ``core_clk``
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - K2
+     - as K1, gates within 60 um of their tree net
+     - stopped: the far banks' gates 25 to 46 ps late at the tree; the
+       depth-4 part's run stopped at the tree on a fixed lane cell; the
+       compact run clashed with K3 in one build folder
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - K3
+     - as K1, clock wires estimated on M5
+     - depth-4 part to GDS with K1's gate hangs (the estimate prices clock
+       wires by their routing layers); compact run stopped at placement,
+       clashing with K2
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - K4
+     - as K1, no gate on the ``core_clk`` port's net, lane gap 50 ps by the
+       least cell that reaches it; compact spare plan renewed (46 groups)
+     - GDS with the pool; domains at SS 67.9 ps (compact) and 66.2 ps
+       (depth-4) in both modes; sign-off ``slack`` and ``electrical`` pass
+       on both
+     - +47.0 (compact), +40.3 (depth-4), sign-off
+     - 0
+     - +7.2 / +8.6 at FF (sign-off)
+     - 24 then 4 (compact), 3 then 3 (depth-4)
+     - 0
+     - 
+     - 27,389 / 24,409 synthesis
+   * - L29
+     - ``make signoff`` from a clean checkout of f2a7fd5
+     - stopped during the first lanes: CI at the same commit failed the
+       design check of both parts on 15 bench runs, over the 12 that a
+       design file holds
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - L30
+     - ``make signoff`` from a clean checkout of fe756e3, the new tests in the
+       ``drain`` and ``registers`` runs
+     - stopped while the layouts were built: the parts' main figures had
+       moved beyond the record check's 2%
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - M1, M2
+     - ``signoff run --record`` of releases 1.6 (M1) and 1.7 (M2) on K4's
+       layouts as fe756e3 builds them, side by side in two clones
+     - SIGNOFF PASS, 28 passed each; ``runs/signoff.csv`` renewed for both
+       parts in 9f1cd94
+     - +47.0 / +40.3 (sign-off)
+     - 0
+     - +7.2 / +8.6 at FF (sign-off)
+     - 
+     - 0
+     - 6,207 / 5,068 cells (sign-off)
+     - 37,141 / 32,806 placed
+   * - L31
+     - ``make signoff`` from a clean checkout of 9f1cd94: releases 1.0, 1.1,
+       1.3, 1.4, 1.6 and 1.7, lanes in two rounds, then ``--release`` of
+       releases 1.4 and 1.6
+     - all six to GDS and views, final DEFs of 1.0, 1.1, 1.3 and 1.4 equal
+       to L23's and the parts' to K4's; SIGNOFF PASS on all six and on both
+       release runs; every own check passes, the clock check's skew misses
+       of 1.0 to 1.4 open on the pending list; exit status 0 in 95 minutes
+     - +47.0 (1.6), +40.3 (1.7), +63.0 (1.0 to 1.4), sign-off
+     - 0
+     - +7.2 shift at FF (1.6), +8.6 (1.7), sign-off
+     - 24 then 4 (1.6), 3 then 3 (1.7)
+     - 0
+     - 6,207 / 5,068 cells (1.6 / 1.7, sign-off)
+     - 37,141 / 32,806 placed (1.6 / 1.7)
 
 Records
 -------
 
+* ``mend.rst``: releases 1.6 and 1.7, the mends of the join wait and the
+  ``SLACK`` clear, the clock trials (K0 to K4), the record runs (M1, M2)
+  and the sign-off (L31), with the pictures ``layout_compact.png`` and
+  ``layout_d4.png``.
+* ``signoff_L31.txt``, ``release_L31_14.txt`` and ``release_L31_16.txt``: the
+  sign-off command's check lines of run L31 and of its two release runs.
+* ``clock_report.txt``, ``clock_report_compact.txt`` and
+  ``clock_report_d4.txt``, with their ``_shift`` twins: the clock reports of
+  releases 1.1, 1.6 and 1.7 in both modes (L31); ``gray_bus_report_compact.txt``
+  and ``gray_bus_report_d4.txt``: the Gray bus reports of releases 1.6 and
+  1.7 (L31).
 * ``compact.rst``: release 1.5, the compact part: its outline trials (C-P0,
-  C-P1), the drop trial G1, the spare pool (C1) and its sign-off (C3, L27),
-  with the picture ``layout_compact.png``.
-* ``compact_figures.rst``: every figure of releases 1.4 and 1.5 side by side
-  (L27), generated by ``make compact-figures``.
+  C-P1), the drop trial G1, the spare pool (C1) and its sign-off (C3, L27).
+* ``compact_figures.rst``: every figure of releases 1.4 and 1.6 side by side
+  (L31), generated by ``make compact-figures``.
 * ``signoff_L27.txt``, ``release_L27_14.txt`` and ``release_L27_15.txt``: the
   sign-off command's check lines of run L27 and of its two release runs;
   ``signoff_L28.txt`` those of run L28 with its two release runs.
 * ``spare_list_compact.rst`` and ``spare_list_compact.csv``: every spare
-  group and cell of release 1.5, generated by ``make compact-spare-list``.
-* ``phase_drift_compact.rst``: the drift runs on release 1.5's sources,
-  generated by ``make compact-phase-drift``.
-* ``clock_report_compact.txt`` and ``gray_bus_report_compact.txt``: the
-  clock and Gray bus reports of release 1.5's final layout (L27).
+  group and cell of release 1.6 (L31), generated by ``make
+  compact-spare-list``.
+* ``phase_drift_compact.rst``: the drift runs on the compact part's sources,
+  generated by ``make compact-phase-drift``; L31's runs wrote it unchanged.
 * ``final_defs_L23.sha256``: the checksums of the final DEFs of releases 1.0
   to 1.4 from run L23, which ``make defs-check`` compares each build with.
 * ``size.rst``: cell counts at synthesis and placement, and the choice of
@@ -587,17 +711,15 @@ Records
   three before release 1.3 (L20 and L19), with the command's output in
   ``signoff_L21.txt``, ``signoff_L20.txt`` and ``signoff_L19.txt``, of releases 1.0 and 1.1 (L18,
   ``signoff_L18.txt``) and of release 1.0 alone (L16, ``signoff_L16.txt``);
-  the clock reports in ``clock_report.txt`` (release 1.1) and
-  ``clock_report_d4.txt`` (release 1.2), and the Gray bus reports in
-  ``gray_bus_report.txt`` and ``gray_bus_report_d4.txt`` (L20).
+  the Gray bus report of release 1.1 in ``gray_bus_report.txt`` (L20).
 * ``d4_layout.rst``: the depth-4 part's first layouts (D4-L1, D4-L2), with
   the placed picture by unit ``placement_units_d4.png``.
-* ``d4_figures.rst``: release 1.1 and the depth-4 part side by side (L20),
-  generated by ``make d4-figures``; the part's layout is ``layout_d4.png``.
+* ``d4_figures.rst``: releases 1.1 and 1.7 side by side (L31), generated by
+  ``make d4-figures``.
 * ``d4_overflow_reset.rst``: the proof of the depth-4 part's overflow toggle
   survivor.
 * ``phase_drift_d4.rst``: the drift runs of the depth-4 part, generated by
-  ``make d4-phase-drift``.
+  ``make d4-phase-drift``; L31's run wrote it unchanged.
 * ``metal_r14.rst``: release 1.4, ``STATUS`` bit 15 in metal (L23, S14-T1,
   S14-T2), with the picture ``layout_r14.png``.
 * ``status_plan.rst``: the plan figures of release 1.4's change, generated

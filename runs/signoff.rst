@@ -1,23 +1,22 @@
 Final sign-off
 ==============
 
-Run L27 signs off all six releases. It was built from a clean checkout of
-commit 1be19fa, with an empty build folder and the specification's limits
-beside the checkout, by one command::
+Run L31 signs off releases 1.6 and 1.7, and runs the sign-off command and
+the own checks on releases 1.0, 1.1, 1.3 and 1.4 again. It was built from a
+clean checkout of commit 9f1cd94, with an empty build folder and the
+specification's limits beside the checkout, by one command::
 
     make signoff
 
 That built release 1.0 to GDS with its views and pictures, release 1.1's ECO
-on it, release 1.3's spare pool on release 1.1's routed layout and release
-1.4's metal change on release 1.3's, and beside them the depth-4 part
-(release 1.2) and the compact part (release 1.5), each from its own
-synthesis to GDS, views and pictures on 6 threads of its own. It compared
-the final DEFs of releases 1.0 to 1.4 with run L23's checksums (all equal,
-and the comparison's self-test failed on a changed DEF, as it must). It then
-ran its lanes in two rounds of three, each with its own log: releases 1.0
+on it, release 1.3's spare pool and release 1.4's metal change, and beside
+them the depth-4 part (release 1.7) and the compact part (release 1.6), each
+from its own synthesis to GDS, views and pictures on 6 threads of its own. It
+compared the final DEFs of releases 1.0, 1.1, 1.3 and 1.4 with run L23's
+checksums (all equal, and the comparison's self-test failed on a changed
+DEF, as it must), then ran its lanes in two rounds of three: releases 1.0
 and 1.1, releases 1.3 and 1.4, and the depth-4 part; then the compact part
-and the release runs of releases 1.4 and 1.5. Between the rounds it
-compared release 1.3 with release 1.1. It took 169 minutes and ended
+and the release runs of releases 1.4 and 1.6. It took 95 minutes and ended
 with exit status 0.
 
 .. list-table::
@@ -25,38 +24,52 @@ with exit status 0.
 
    * - Configuration
      - Sign-off command
+     - Own clock check
    * - release 1.0, ``signoff/leq.toml``
      - SIGNOFF PASS, 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+     - open: 104.2 ps in both modes at SS, on the pending list
    * - release 1.1, ``signoff/leq_eco.toml``
      - SIGNOFF PASS, 30 passed; not applicable: antenna, rebuilt, levels, faults
-   * - release 1.2, ``signoff/leq_d4.toml``
-     - SIGNOFF PASS, 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+     - open, as release 1.0
    * - release 1.3, ``signoff/leq_spare.toml``
      - SIGNOFF PASS, 30 passed; not applicable: antenna, rebuilt, levels, faults
+     - open, as release 1.0
    * - release 1.4, ``signoff/leq_metal.toml``
      - SIGNOFF PASS, 30 passed; not applicable: antenna, rebuilt, levels, faults
-   * - release 1.5, ``signoff/leq_compact.toml``
+     - open, as release 1.0
+   * - release 1.7, ``signoff/leq_d4.toml``
      - SIGNOFF PASS, 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+     - pass, 66.2 ps in both modes at SS
+   * - release 1.6, ``signoff/leq_compact.toml``
+     - SIGNOFF PASS, 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+     - pass, 67.9 ps in both modes at SS
    * - release 1.4, ``--release``
      - SIGNOFF PASS, 30 passed; not applicable: antenna, rebuilt, levels, faults
-   * - release 1.5, ``--release``
+     -
+   * - release 1.6, ``--release``
      - SIGNOFF PASS, 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+     -
 
-Each lane's own checks are those of run L23 below, and for release 1.5 the
-floorplan check, the own checks, the pool checks, the views read-back, the
-final netlist's proof and the drift runs (Compact part). The command's output
-is in ``signoff_L27.txt``, ``release_L27_14.txt`` and ``release_L27_15.txt``.
+Every other own check passed on all six layouts, and for release 1.6 the
+floorplan check, the pool checks, the views read-back, the final netlist's
+proof and the drift runs too. The depth-4 part's drift runs were run after
+the lane in the same checkout (``make d4-phase-drift``, 5 of 5 seeds meet
+the specification's run). The command's output is in ``signoff_L31.txt``,
+``release_L31_14.txt`` and ``release_L31_16.txt``, and the faults, trials and
+figures of the two parts in Mends of releases 1.6 and 1.7 (``mend.rst``).
+The clock reports of releases 1.1, 1.6 and 1.7 in both modes are
+``clock_report.txt``, ``clock_report_compact.txt`` and
+``clock_report_d4.txt`` with their ``_shift`` twins.
 
-Run L28 repeated the same command from a clean checkout of commit a6a46ee,
-whose changes against 1be19fa are documents, run records and the neutral
-name of the work folder of the part's final equivalence proof. It ended
-with exit status 0 in 176 minutes, beside a clean CI run. Every verdict and
-every check line's count equal run L27's above; the final DEFs of releases
-1.0 to 1.4 equal run L23's checksums, the compact part's final DEF equals
-run L27's byte for byte, its final netlist's proof ran in the renamed folder
-(EQUIVALENT), and every own check passed on all six layouts. The command's
-output, the two release runs included, is in ``signoff_L28.txt``. Every
-figure in the records stays run L27's, which run L28 repeats.
+Runs L27 and L28
+----------------
+
+Run L27 signed off all six releases of its time from a clean checkout of
+commit 1be19fa, and run L28 repeated it at a6a46ee, each with exit status 0
+and SIGNOFF PASS on every configuration and release run, with the clock
+check of the time, which held the register clock pins alone to the skew
+limit. Their output is in ``signoff_L27.txt``, ``release_L27_14.txt``,
+``release_L27_15.txt`` and ``signoff_L28.txt``.
 
 Release 1.4, run L23
 --------------------
