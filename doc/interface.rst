@@ -380,7 +380,8 @@ Each reset alone
        arrives and is dropped as unexpected. The core then applies ``LATENCY``
        and ``SRC_EN`` as they stand. ``req_ready`` is high from ``core_clk``
        edge *r* + 260, where *r* is the first edge at which ``core_rst_n`` is
-       high, unless a lane delays it (see *STATUS in a core reset*).
+       high, unless a lane or a write that takes effect at edge *r* + 258
+       delays it (see *STATUS in a core reset*).
    * - ``cfg_rst_n``
      - Returns ``LATENCY`` and ``SRC_EN`` to 64 and 0x3F. The AXI4-Lite ports
        accept nothing during it, and the AXI master must be reset with it. The
@@ -451,12 +452,21 @@ reports (see Settings and drain points). A lane whose pin rises later stays
 out as after a lane reset alone. A rise close to edge *r* + 256 can give
 either outcome.
 
-The drain point that ends RESET_WAIT clears bit 0 and loads bits 13:8 and
-22:16 from ``SRC_EN`` and ``LATENCY`` at ``core_clk`` edge *r* + 260, at
-which ``req_ready`` rises unless a lane delays it. A read that shows the
-register as it stood after that edge returns bits 1:0 as 10 (00 while a lane
-delays ``req_ready``), and one that shows it after the edge before returns
-01.
+The drain point that ends RESET_WAIT is cycle *r* + 259. It clears bit 0
+and loads bits 13:8 and 22:16 from ``SRC_EN`` and ``LATENCY`` as they stand in
+that cycle, so with every write that takes effect at edge *r* + 259 or
+earlier, at ``core_clk`` edge *r* + 260, at which ``req_ready`` rises unless
+a lane delays it. A write that takes effect at edge *r* + 258 or later also
+makes a change pending as in Settings and drain points, with the values loaded
+at *r* + 260 as the applied ones. One at *r* + 258 keeps bit 0 set at edge
+*r* + 260 and delays the rise of ``req_ready`` to edge *r* + 261. One at
+*r* + 259 takes ``req_ready`` low again from cycle *r* + 261, so that a rise
+at edge *r* + 260 lasts one cycle, and the key taken at edge *r* + 261 runs at
+the values loaded at *r* + 260. Every key runs at the settings applied when it
+was taken, and every write is applied. A read that shows the register as it
+stood after edge *r* + 260 returns bits 1:0 as 10, as 01 after a write that
+takes effect at edge *r* + 258, or as 00 while a lane alone delays
+``req_ready``. One that shows it after the edge before returns 01.
 
 Registers
 ---------
