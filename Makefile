@@ -339,8 +339,10 @@ signoff-release-1.4:
 signoff-release-1.6:
 	signoff run $(C15_CONFIG) --release --out build/signoff/release_compact
 
+# A clean checkout has no build folder: the part builds' logs need it before they start.
 signoff:
 	$(MAKE) clean
+	@mkdir -p $(dir $(D4_LOG)) $(dir $(C15_LOG))
 	@echo "signoff: building releases 1.0, 1.1, 1.3 and 1.4, and beside them the depth-4 part ($(D4_LOG)) and the compact part ($(C15_LOG))"
 	status=0; \
 	( $(MAKE) d4-build > $(D4_LOG) 2>&1; echo $$? > $(D4_LOG).status ) & \
@@ -349,7 +351,8 @@ signoff:
 		picture units eco-synth eco-picture spare-picture metal-synth metal-picture || status=1; \
 	wait; \
 	for log in $(D4_LOG) $(C15_LOG); do \
-		tail -5 $$log; [ "$$(cat $$log.status)" = 0 ] || status=1; \
+		tail -5 $$log; \
+		if [ "$$(cat $$log.status)" != 0 ]; then echo "signoff: MISS the build in $$log did not end with exit status 0"; status=1; fi; \
 	done; \
 	echo "signoff: final DEFs of releases 1.0, 1.1, 1.3 and 1.4 against run L23's"; \
 	$(MAKE) defs-check defs-check-selftest || status=1; \
