@@ -245,8 +245,8 @@ $(FLOW_DIR)/units.png: $(ECO_RESULTS)/6_final.gds flow/unit_picture.py
 # Release 1.1 is the ECO of release 1.0, release 1.3 adds spare cells to release 1.1's layout and
 # release 1.4 reconnects some of them, so one build gives all four. The depth-4 part (release 1.7)
 # and the compact part (release 1.6) are built beside them, each with threads of its own. Once
-# every layout is built, the lanes run side by side in two rounds of three, each with its own log,
-# which keeps the peak of disk and memory near run L23's: first releases 1.0 and 1.1, releases 1.3
+# every layout is built, the lanes run side by side in two rounds of three, each with its own log
+# and a third of the cores for each sign-off run: first releases 1.0 and 1.1, releases 1.3
 # and 1.4, and the depth-4 part, then the compact part and the two release runs. The comparison of release 1.3
 # with release 1.1 reads two lanes' reports of the first round, so it runs between the rounds.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the main figures; the
@@ -254,6 +254,12 @@ $(FLOW_DIR)/units.png: $(ECO_RESULTS)/6_final.gds flow/unit_picture.py
 SIGNOFF_OUT := build/signoff/$(TOP)
 SIGNOFF_FLAGS ?=
 SIGNOFF_LOG := $(BUILD)/signoff_lanes
+# Cores of each sign-off command in a lane: a third of the machine's 15, since three lanes run
+# side by side. With the command's default of every core, three runs at once outgrew the 47 GB
+# of memory (run L35). A sign-off run outside the lanes takes every core.
+SIGNOFF_LANE_CORES ?= 5
+SIGNOFF_JOBS ?=
+SIGNOFF_CORES = $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS))
 SIGNOFF_FIRST := signoff-lane-1.0 signoff-lane-1.3 signoff-lane-1.7
 SIGNOFF_SECOND := signoff-lane-1.6 signoff-release-1.4 signoff-release-1.6
 
@@ -264,7 +270,8 @@ signoff_lanes = for lane in $(1); do \
 		if [ -n "$(SIGNOFF_FLAGS)" ]; then \
 			$(MAKE) --no-print-directory $$lane > $(SIGNOFF_LOG)/$$lane.log 2>&1; echo $$? > $(SIGNOFF_LOG)/$$lane.status; \
 		else \
-			( $(MAKE) --no-print-directory $$lane > $(SIGNOFF_LOG)/$$lane.log 2>&1; echo $$? > $(SIGNOFF_LOG)/$$lane.status ) & \
+			( $(MAKE) --no-print-directory $$lane SIGNOFF_JOBS=$(SIGNOFF_LANE_CORES) > $(SIGNOFF_LOG)/$$lane.log 2>&1; \
+			  echo $$? > $(SIGNOFF_LOG)/$$lane.status ) & \
 		fi; \
 	done; \
 	wait; \
@@ -308,11 +315,11 @@ defs-list:
 signoff-lane-1.0:
 	status=0; \
 	echo "signoff: release 1.0"; \
-	signoff run signoff/$(TOP).toml $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/$(TOP).toml $(SIGNOFF_FLAGS) $(SIGNOFF_CORES) || status=1; \
 	$(MAKE) -k own-checks || status=1; \
 	$(MAKE) views-check || status=1; \
 	echo "signoff: release 1.1"; \
-	signoff run signoff/$(TOP)_eco.toml $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/$(TOP)_eco.toml $(SIGNOFF_FLAGS) $(SIGNOFF_CORES) || status=1; \
 	$(MAKE) eco-own-checks || status=1; \
 	$(MAKE) eco-views-check eco-abstract || status=1; \
 	exit $$status
@@ -320,10 +327,10 @@ signoff-lane-1.0:
 signoff-lane-1.3:
 	status=0; \
 	echo "signoff: release 1.3"; \
-	signoff run $(R13_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run $(R13_CONFIG) $(SIGNOFF_FLAGS) $(SIGNOFF_CORES) || status=1; \
 	$(MAKE) spare-checks || status=1; \
 	echo "signoff: release 1.4"; \
-	signoff run $(R14_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run $(R14_CONFIG) $(SIGNOFF_FLAGS) $(SIGNOFF_CORES) || status=1; \
 	$(MAKE) metal-checks || status=1; \
 	exit $$status
 
@@ -334,10 +341,10 @@ signoff-lane-1.6:
 	$(MAKE) compact-checks
 
 signoff-release-1.4:
-	signoff run $(R14_CONFIG) --release --out build/signoff/release_metal
+	signoff run $(R14_CONFIG) --release $(SIGNOFF_CORES) --out build/signoff/release_metal
 
 signoff-release-1.6:
-	signoff run $(C15_CONFIG) --release --out build/signoff/release_compact
+	signoff run $(C15_CONFIG) --release $(SIGNOFF_CORES) --out build/signoff/release_compact
 
 # A clean checkout has no build folder: the part builds' logs need it before they start.
 signoff:

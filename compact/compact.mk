@@ -124,7 +124,7 @@ compact-build: compact-sources
 compact-checks: compact-sources
 	status=0; \
 	echo "signoff: release 1.6, the compact part"; \
-	signoff run $(C15_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run $(C15_CONFIG) $(SIGNOFF_FLAGS) $(SIGNOFF_CORES) || status=1; \
 	$(C15_MAKE) check-floorplan || status=1; \
 	$(MAKE) compact-own-checks || status=1; \
 	$(MAKE) compact-spare-checks || status=1; \

@@ -159,7 +159,7 @@ d4-build: d4-sources
 d4-checks: d4-sources
 	status=0; \
 	echo "signoff: release 1.7, the depth-4 part"; \
-	signoff run $(D4_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run $(D4_CONFIG) $(SIGNOFF_FLAGS) $(SIGNOFF_CORES) || status=1; \
 	$(D4_MAKE) -k own-checks || status=1; \
 	$(D4_MAKE) views-check || status=1; \
 	$(D4_MAKE) equiv-final || status=1; \
