@@ -1,8 +1,8 @@
 Runs
 ====
 
-Every run below was made on 2026-12-25, L17 onwards on 2026-12-26 and C4
-onwards on 2026-12-27, at
+Every run below was made on 2026-12-25, L17 onwards on 2026-12-26, C4
+onwards on 2026-12-27 and L32 onwards on 2026-12-28, at
 the full size (EB_DEPTH = 8, 19 macros, 937.5 ps), except the depth-4 part's
 runs (D4-S1, D4-L1, D4-L2, and its part of L19 and L20), at EB_DEPTH = 4 on its own
 outline. Figures are the flow's own after extraction unless they are
@@ -12,7 +12,8 @@ over their adjusted capacity (all of them had free tracks). DRC is the
 router's count. Area is the flow's design area with the macros, or the
 sign-off's cell area without them where it is marked. The records of the runs that decided something are beside
 this file, and ``signoff.csv`` holds the figures that sign-off compares later
-runs with.
+runs with. A clean checkout in the rows up to L31 is a fresh clone whose
+``build/`` was an empty folder.
 
 .. list-table::
    :header-rows: 1
@@ -670,6 +671,61 @@ runs with.
      - 0
      - 6,207 / 5,068 cells (1.6 / 1.7, sign-off)
      - 37,141 / 32,806 placed (1.6 / 1.7)
+   * - L32
+     - ``make signoff`` in a fresh clone of 3272c48 (the design and layout
+       of 9f1cd94) whose ``build/`` was a link to an empty folder, with no
+       limits beside the clone (``lock`` not applicable)
+     - SIGNOFF PASS on all six and on both release runs; exit status 0 in
+       128 minutes, beside other runs
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - L33
+     - as L32, with an empty ``HOME``, Python's byte-code files written and
+       a watch on every write under ``rtl``, ``tb``, ``model``, ``tests``,
+       ``eco``, ``mend`` and ``compact``
+     - stopped in the first lanes, both part builds passed and no file under
+       the watched folders changed
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - L34
+     - ``make signoff`` in a fresh clone of 3272c48 with no ``build/``
+     - stopped after 20 minutes: the shell could not open
+       ``build/d4_build.log`` nor ``build/compact_build.log``, so neither
+       part build ran, which leaves the compact part's lane with no
+       netlist; mended in 0a4ca18
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - L35
+     - ``make signoff`` in a fresh clone of 0a4ca18 with no ``build/``, no
+       limits beside the clone (``lock`` not applicable)
+     - all six to GDS and views; SIGNOFF PASS on all six and on the release
+       run of 1.6, every own check passes, the skew misses of 1.0 to 1.4
+       open on the pending list; the release run of 1.4 was killed by the
+       kernel when memory ran out, with three sign-off runs at 15 cores each
+       side by side; exit status 1 in 140 minutes. The lanes' sign-off runs
+       take 5 cores each since
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
 
 Records
 -------
