@@ -27,7 +27,7 @@ include flow/handoff.mk
 include tb/bench.mk
 include formal/formal.mk
 
-.PHONY: all synth plan floorplan place check-place check-floorplan equiv equiv-final early function model-test ci clean \
+.PHONY: all synth plan floorplan place check-place check-floorplan equiv equiv-final early function model-test share-test ci clean \
 	ci-function ci-flow \
 	cts route final gds eco views picture units signoff
 
@@ -105,13 +105,17 @@ function:
 model-test:
 	python3 tests/test_model.py
 
+# Cases of the share of the machine that make signoff gives its lanes
+share-test:
+	python3 tests/test_machine_share.py
+
 # Five groups side by side, each with its own log: the simulator and proofs, the 1.0 flow with
 # release 1.1's ECO on it, the depth-4 part, release 1.4's function and the compact part.
 CI_GROUPS := ci-function ci-flow d4-ci metal-ci compact-ci
 CI_DIR := $(BUILD)/ci
 
 ci-function: function model-test bench bench-selftest depth4 formal eco-function eco-model-test d4-depth-selftest \
-	spare-function spare-check-cases own-pending-selftest
+	spare-function spare-check-cases own-pending-selftest share-test
 
 ci-flow: place check-floorplan equiv early eco-layout eco-equiv
 
@@ -245,19 +249,22 @@ $(FLOW_DIR)/units.png: $(ECO_RESULTS)/6_final.gds flow/unit_picture.py
 # Release 1.1 is the ECO of release 1.0, release 1.3 adds spare cells to release 1.1's layout and
 # release 1.4 reconnects some of them, so one build gives all four. The depth-4 part (release 1.7)
 # and the compact part (release 1.6) are built beside them, each with threads of its own. Once
-# every layout is built, the lanes run side by side in two rounds of three, each with its own log
-# and a third of the cores for each sign-off run: first releases 1.0 and 1.1, releases 1.3
-# and 1.4, and the depth-4 part, then the compact part and the two release runs. The comparison of release 1.3
-# with release 1.1 reads two lanes' reports of the first round, so it runs between the rounds.
+# every layout is built, the lanes run in two rounds, each lane with its own log: first releases
+# 1.0 and 1.1, releases 1.3 and 1.4, and the depth-4 part, then the compact part and the two
+# release runs. The comparison of release 1.3 with release 1.1 reads two lanes' reports of the
+# first round, so it runs between the rounds.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the main figures; the
 # lanes then run one after the other, since each recording run rewrites that file.
 SIGNOFF_OUT := build/signoff/$(TOP)
 SIGNOFF_FLAGS ?=
 SIGNOFF_LOG := $(BUILD)/signoff_lanes
-# Cores of each sign-off command in a lane: a third of the machine's 15, since three lanes run
-# side by side. With the command's default of every core, three runs at once outgrew the 47 GB
-# of memory (run L35). A sign-off run outside the lanes takes every core.
-SIGNOFF_LANE_CORES ?= 5
+# In a round, as many lanes go side by side as the free memory holds at SIGNOFF_LANE_GB each, and
+# each sign-off run in a lane takes an equal share of the cores, at most SIGNOFF_LANE_MAX_CORES.
+# SIGNOFF_LANE_GB is a lane's peak, its sign-off run and own checks together, at up to that many
+# cores, with a margin. A sign-off run outside the lanes takes every core.
+SIGNOFF_LANE_GB ?= 17
+SIGNOFF_LANE_MAX_CORES ?= 8
+SIGNOFF_SHARE = python3 scripts/machine_share.py --run-gb $(SIGNOFF_LANE_GB) --max-cores $(SIGNOFF_LANE_MAX_CORES)
 SIGNOFF_JOBS ?=
 SIGNOFF_CORES = $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS))
 SIGNOFF_FIRST := signoff-lane-1.0 signoff-lane-1.3 signoff-lane-1.7
@@ -265,16 +272,15 @@ SIGNOFF_SECOND := signoff-lane-1.6 signoff-release-1.4 signoff-release-1.6
 
 .PHONY: $(SIGNOFF_FIRST) $(SIGNOFF_SECOND)
 
-# Lanes side by side, each with its own log, then each log in turn; a failed lane sets status
-signoff_lanes = for lane in $(1); do \
-		if [ -n "$(SIGNOFF_FLAGS)" ]; then \
-			$(MAKE) --no-print-directory $$lane > $(SIGNOFF_LOG)/$$lane.log 2>&1; echo $$? > $(SIGNOFF_LOG)/$$lane.status; \
-		else \
-			( $(MAKE) --no-print-directory $$lane SIGNOFF_JOBS=$(SIGNOFF_LANE_CORES) > $(SIGNOFF_LOG)/$$lane.log 2>&1; \
-			  echo $$? > $(SIGNOFF_LOG)/$$lane.status ) & \
-		fi; \
-	done; \
-	wait; \
+# The lanes of a round, as many at a time as the machine's share gives, each with its own log,
+# then each log in turn; a failed lane sets status
+signoff_lanes = set -- $$($(SIGNOFF_SHARE) --runs $(if $(SIGNOFF_FLAGS),1,$(words $(1)))); \
+	if [ $$\# != 4 ]; then echo "signoff: MISS no share of the machine for the lanes"; status=1; \
+		set -- 1 $(SIGNOFF_LANE_MAX_CORES) 0 0; fi; \
+	echo "signoff: $$3 GB of memory free and $$4 cores: $$1 lane(s) at a time, each sign-off run with -j $$2"; \
+	rm -f $(foreach lane,$(1),$(SIGNOFF_LOG)/$(lane).status); \
+	printf '%s\n' $(1) | xargs -P $$1 -I LANE bash -c \
+		'$(MAKE) --no-print-directory LANE SIGNOFF_JOBS='$$2' > $(SIGNOFF_LOG)/LANE.log 2>&1; echo $$? > $(SIGNOFF_LOG)/LANE.status'; \
 	for lane in $(1); do \
 		echo "signoff: ---- $$lane ----"; cat $(SIGNOFF_LOG)/$$lane.log; \
 		echo "signoff: $$lane: exit status $$(cat $(SIGNOFF_LOG)/$$lane.status)"; \
