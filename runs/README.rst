@@ -717,8 +717,23 @@ runs with. A clean checkout in the rows up to L31 is a fresh clone whose
        run of 1.6, every own check passes, the skew misses of 1.0 to 1.4
        open on the pending list; the release run of 1.4 was killed by the
        kernel when memory ran out, with three sign-off runs at 15 cores each
-       side by side; exit status 1 in 140 minutes. The lanes' sign-off runs
-       take 5 cores each since
+       side by side; exit status 1 in 140 minutes
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - L36
+     - ``make signoff`` in a fresh clone of 18487be (three lanes at a time,
+       ``-j 5`` each) with no ``build/``, held to 8 cores and 23 GB of
+       memory, limits beside the clone (``signoff_memory.rst``)
+     - every release and both parts to GDS and views (builds 8.0 GB at
+       most), final DEFs equal to L23's; the kernel killed the sign-off run
+       of release 1.7 in the first round and the release run of 1.4 in the
+       second, each at the group's 23 GB; every other sign-off run SIGNOFF
+       PASS; ``signoff: exit status 1``, exit status 2 in 245 minutes
      - 
      - 
      - 
@@ -730,6 +745,8 @@ runs with. A clean checkout in the rows up to L31 is a fresh clone whose
 Records
 -------
 
+* ``signoff_memory.rst``: the memory of ``make signoff`` held to 8 cores and
+  23 GB, before the lanes' share of the machine (L36) and with it (L37).
 * ``mend.rst``: releases 1.6 and 1.7, the mends of the join wait and the
   ``SLACK`` clear, the clock trials (K0 to K4), the record runs (M1, M2)
   and the sign-off (L31), with the pictures ``layout_compact.png`` and
