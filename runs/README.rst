@@ -741,6 +741,22 @@ runs with. A clean checkout in the rows up to L31 is a fresh clone whose
      - 
      - 
      - 
+   * - L37
+     - ``make signoff`` in a fresh clone of 4ed59be with no ``build/``, held
+       to 8 cores and 23 GB as L36, limits beside the clone
+       (``signoff_memory.rst``)
+     - lanes one at a time with ``-j 8``; every release and both parts to
+       GDS and views, final DEFs equal to L23's; SIGNOFF PASS on all six and
+       on both release runs, every own check passes, the skew misses of 1.0
+       to 1.4 open on the pending list; no process killed, resident memory
+       13.2 GB at most; exit status 0 in 335 minutes
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
 
 Records
 -------

@@ -70,3 +70,66 @@ with ``-j 5``. Started 16:28:42, ended 20:33:14 (245 minutes).
 Each round's three lanes together outgrew 23 GB: in L36's samples a sign-off
 command held up to 6.5 GB itself, and a layout tool that one of its checks
 started up to 5.2 GB.
+
+L37: 4ed59be, lanes by the free memory
+--------------------------------------
+
+At 4ed59be each round asks ``scripts/machine_share.py`` how many lanes the
+free memory holds at 17 GB each. In the group it printed ``signoff: 17.6 GB
+of memory free and 8 cores: 1 lane(s) at a time, each sign-off run with -j
+8`` (the group's limit less its use, page cache included), so the lanes ran
+one after the other. Before the second round it found 12.9 GB free, less
+than one lane's 17 GB, because the group's use counts its page cache; it
+printed ``machine_share: note: 12.9 GB is less than one run's 17 GB`` and
+ran that round one lane at a time too. In a control group the share can so
+give fewer lanes than would fit; it never gives more than the free memory
+holds. Started 17:14:04, ended 22:48:53 (335 minutes).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Phase
+     - Time
+     - Peak use / resident
+     - What happened
+   * - builds, as in L36
+     - 17:14 to 17:58 (depth-4 part done 17:22, compact part 17:33)
+     - 8.1 / 5.0 GB
+     - all exit 0; final DEFs equal to L23's, the comparison's self-test
+       failed on its changed DEF
+   * - lane 1.0: releases 1.0 and 1.1
+     - 17:58 to 19:16
+     - 19.7 / 13.2 GB
+     - SIGNOFF PASS on 1.0 (29 passed) and 1.1 (30 passed), own checks pass
+   * - lane 1.3: releases 1.3 and 1.4
+     - 19:16 to 20:51
+     - 22.6 / 12.8 GB
+     - SIGNOFF PASS on 1.3 and 1.4 (30 passed each), spare and metal checks
+       pass
+   * - lane 1.7: the depth-4 part
+     - 20:51 to 21:21
+     - 21.2 / 10.9 GB
+     - SIGNOFF PASS (29 passed), the part's checks pass
+   * - release 1.3 against release 1.1
+     - 21:21
+     - 
+     - passed
+   * - lane 1.6: the compact part
+     - 21:21 to 21:57
+     - 23.0 / 12.7 GB
+     - SIGNOFF PASS (29 passed), the part's checks pass
+   * - release run of 1.4
+     - 21:57 to 22:20
+     - 23.0 / 12.1 GB
+     - SIGNOFF PASS (30 passed)
+   * - release run of 1.6
+     - 22:20 to 22:48
+     - 22.8 / 11.5 GB
+     - SIGNOFF PASS (29 passed)
+
+``make signoff`` printed ``signoff: exit status 0`` and exited with status 0;
+the group's ``memory.oom_control`` counted no kill. Use reached the 23 GB
+limit in the last lanes with page cache, which the kernel reclaimed; the
+resident memory stayed at 13.2 GB or less. The lanes' 78, 95, 30, 36 and 23
+minutes are longer than alone on a full machine: CI ran beside L37 from 20:34
+to 21:00 on cores 0 to 6, and L36 until 20:33.
